@@ -1,0 +1,511 @@
+===========================
+Kittiwake-MRE Specification
+===========================
+
+Design
+======
+
+Kittiwake-MRE terminates VXLAN multicast on the egress side of a leaf switch.
+It serves the four egress pipes of the switch with four instances of one hardened slice, ``mre_slice``, one per pipe.
+A slice takes one tunneled header a cycle, strips the outer Ethernet, IPv4, UDP and VXLAN headers, finds the bridge domain and flood list of the VNI, and emits one copy for every flood-list member that split horizon and designated-forwarder state allow.
+The slices share a source-VTEP table and an Ethernet-segment table, which stand at the top level, ``mre_top``, with two 4x4 crossbars, the register port and the table writer.
+
+The design is built in ASAP7 for 1.45 GHz at the slow corner, as two levels.
+The slice is hardened once and placed four times.
+The top holds the shared tables and the four slice instances, about 280,000 cells and 40 SRAM macros in all as placed.
+
+Every figure in this document is an estimate from the plan unless a run is named beside it.
+No figure has been measured yet.
+The ports, registers, table formats and the outcome of every collision are specified in Kittiwake-MRE Interface.
+
+.. list-table:: Names
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Name
+   * - Levels
+     - ``mre_top``, and ``mre_slice`` with instances ``u_slice0`` to ``u_slice3`` from west to east
+   * - Clocks
+     - ``core_clk`` (690 ps) and ``reg_clk`` (4.0 ns), asynchronous to each other
+   * - Resets
+     - ``core_rst_n`` and ``reg_rst_n``, active low
+   * - Modes
+     - ``func``, and ``shift`` with ``scan_en`` at 1 and both clocks at 10 ns
+   * - Sizing parameter
+     - ``CONTEXTS``, walker contexts per slice, default 16, allowed 12 to 20
+   * - Sign-off configurations
+     - ``signoff/mre_top.toml`` and ``signoff/mre_slice.toml``
+
+Slice
+=====
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Work
+   * - ``mre_parser``
+     - Checks the outer headers, aligns the inner header, hashes the VNI and the outer source address, allocates the context.
+   * - ``mre_vni_lookup``
+     - Reads the four VNI ways, compares eight entries and the eight-entry stash.
+   * - ``mre_lookup``
+     - Sends the VTEP request, compares the tag, sends the dependent segment request, writes the results into the context.
+   * - ``mre_context_file``
+     - ``CONTEXTS`` entries of about 500 bits, one clock gate per entry.
+   * - ``mre_walker``
+     - Node queue, member filter, flood list (``mre_flood_list``), header buffer (``mre_header_buffer``), copy register.
+   * - ``mre_slice_table_port``
+     - Table link from the top, drain marker.
+   * - ``mre_slice_counters``
+     - The eight event counters.
+   * - ``mre_slice``
+     - Reset synchronizer, and the registers at every boundary signal.
+
+A header is accepted when ``hdr_valid`` and ``hdr_ready`` are both high, and ``hdr_ready`` is high only while a context is free.
+Contexts are allocated round-robin in acceptance order and released in the same order, so the context number names the packet everywhere (its context entry, its header-buffer row and its lookup requests).
+Every signal that crosses the slice boundary is registered on both sides.
+
+Pipeline
+--------
+
+Cycle 1 is the first cycle after the clock edge at which the header transfers, and the work of cycle k is registered at the end of cycle k.
+The budget below is for a packet that meets no contention at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 1
+     - ``mre_parser``
+     - Outer Ethernet (0 to 2 VLAN tags), IPv4, UDP port 4789 and VXLAN checks.
+   * - 2
+     - ``mre_parser``
+     - Inner header aligned (13 offsets in 4-byte steps), VNI and source-address hashes.
+   * - 3
+     - ``mre_parser``
+     - Context allocated, inner header written to the header buffer, VNI ways read, VTEP request registered.
+   * - 4 to 5
+     - ``mre_vni_lookup``
+     - Eight entries and the stash compared, bridge domain and flood head written into the context.
+   * - 4 to 8
+     - top
+     - VTEP round trip of 5 cycles (top input register, bank read, bank output register, crossbar return, slice input register).
+   * - 9
+     - ``mre_lookup``
+     - Tag compared, VTEP result written into the context, segment request registered.
+   * - 10 to 14
+     - top
+     - Segment round trip of 5 cycles.
+   * - 15
+     - ``mre_lookup``
+     - Segment fields written into the context, which is then ready to walk.
+   * - 16 to 17
+     - ``mre_walker``
+     - Context taken in acceptance order, members of its prefetched first node filtered.
+   * - 18 to 19
+     - ``mre_walker``
+     - Header buffer read, copy registered.
+   * - 20
+     - ``mre_walker``
+     - ``cp_valid`` high, copy transfers at the end of the cycle when ``cp_ready`` is high.
+
+First copy
+----------
+
+First-copy latency is counted in ``core_clk`` edges from the edge at which the header transfers to the edge at which its first copy transfers, with ``cp_ready`` held high.
+For a packet whose first node holds a passing member, and without contention at the top, the planned latency is 20 cycles against the required bound of 24.
+
+No design meets a fixed bound for any number of dropped nodes, so the bound holds for that condition only.
+Each node ahead of the first passing member that is wholly dropped adds a fixed cost of ``D`` cycles, the time to read, filter and discard one node, which does not depend on the packet.
+A packet with n such nodes therefore has its first copy within 20 + n x ``D`` cycles without contention.
+``D`` is measured by the latency run and will be stated here.
+
+.. figure-pending: dropped-node cost
+
+Residence and start interval
+----------------------------
+
+The budget that binds is a context's residence, not the first-copy latency.
+A one-copy packet's copy transfers at edge 20, its context is released at edge 21 and ``hdr_ready`` can admit a new header at edge 22, so the context is held for 22 cycles.
+Each further copy of the packet adds one cycle.
+
+With every context busy, a slice starts a new packet every residence / ``CONTEXTS`` cycles.
+The requirement is a new one-copy packet every 24 / ``CONTEXTS`` cycles (1.5 cycles at 16 contexts), so the residence budget is 24 cycles.
+The plan uses 22 of them, which leaves room for two more stages in the whole pipeline and no more.
+The crossbar round trips must therefore stay at 5 cycles, and a stage added anywhere is paid for by one taken out elsewhere.
+
+The walker reaches this rate only because it works on three packets at once.
+Each packet's first node is read as soon as its flood head is known, and waits in a node queue of at least four entries in acceptance order.
+Reading, filtering and emitting then overlap, and one-copy packets can leave on consecutive cycles.
+A node's four members are filtered in one cycle, passing members leave one a cycle, and the next node is read meanwhile.
+
+Eight credits on each lookup link cover the 5-cycle round trip at one request a cycle, so the credits do not limit an uncontended slice.
+
+Retirement
+----------
+
+Every context retires in order through the walker, after its last copy or, for a packet that makes no copy, once all its lookups have returned.
+A packet makes no copy when its header is malformed, its VNI misses, its list is empty or every member is dropped.
+A context is never freed while a response may still arrive for it, because responses are routed by context number.
+A walk stops after 512 nodes, the size of the flood list, so a list that loops cannot stall the slice.
+
+Context file
+------------
+
+The context file holds ``CONTEXTS`` entries of about 500 bits (metadata, VNI results, bridge domain, tag, flood pointer, member index and the segment fields).
+It is written by the parser, the VNI lookup, both lookup returns and the walker, and read by the walker.
+It is built from flip-flops behind one clock gate per entry.
+Reset forces every gate open so that the synchronous clear reaches every entry.
+Its read multiplexers are the densest logic of the slice and stand in its middle, between the lookup returns to the north and the walker to the south.
+
+Top
+===
+
+``mre_crossbar`` is placed twice, as ``u_vtep_xbar`` for the VTEP banks and ``u_seg_xbar`` for the segment banks.
+Each bank has a round-robin arbiter over the four slices.
+A slice sends a request only when it holds a credit, and its credits equal the slots of its response buffer, so the top never holds a response back and a busy bank only delays requests.
+Requests for the same row that wait at one bank in the same cycle are served by one read, whose data goes to every requester.
+A flooded packet usually reaches all four pipes together, and without this the four slices would serialize on one VTEP bank and then one segment bank.
+Before a VTEP request reaches its bank, the displacement table (``mre_vtep_displacement``, 128 entries of 8 bits) replaces its row by the row XOR the entry that the request's seven select bits choose.
+
+``mre_register_port`` takes the register port's address, data and direction into ``reg_clk`` flip-flops when ``cfg_req`` rises, and passes the request to ``core_clk`` as a level.
+Two-flop synchronizers carry the request and its acknowledge.
+The held registers are the only data that crosses, so the core never samples pins that may be changing.
+
+``mre_table_writer`` decodes the register map, holds the staging words, writes the displacement table, and writes the top's banks directly and the slices' VNI tables and flood lists over the table links, to one slice or to all four.
+Rows are staged in 32-bit words and committed by a final write because no macro has a write mask.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 22 14 30 12
+
+   * - Table
+     - Level
+     - Macros
+     - Size (um)
+     - Organization
+     - Ports
+   * - VNI table
+     - slice
+     - 4 x ``fakeram_256x128``
+     - 16.72 x 84.0
+     - One way a macro, 256 buckets of two 64-bit entries, 2,048 VNIs
+     - one read-write
+   * - Flood list
+     - slice
+     - 2 x ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 512 nodes of four members and a next pointer, even and odd nodes in separate macros
+     - one read-write
+   * - Header buffer
+     - slice
+     - 2 x ``ram_1r1w_64x256``
+     - 33.25 x 46.8
+     - One 512-bit inner header a context, low and high halves in separate macros
+     - one read, one write
+   * - VTEP table
+     - top
+     - 4 x ``fakeram_256x64``
+     - 16.72 x 42.0
+     - Four banks by hash, 256 rows of two 32-bit entries, 2,048 places for 1,024 tunnels
+     - one read-write
+   * - Segment table
+     - top
+     - 4 x ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - Four banks by the low bits of the segment index, 256 segments
+     - one read-write
+
+That gives 32 macros in the slices and 8 at the top.
+Each macro stands behind a wrapper (``mre_sram_256x128``, ``mre_sram_1r1w_64x256``, ``mre_sram_256x64``, ``mre_sram_64x256``).
+
+The header buffer is written once for each packet and read once for each copy.
+A single-port buffer cannot take both at one copy a cycle, so it uses a two-port macro.
+The kit ships none, and the project generates its LEF, Liberty and model from the figures of ``fakeram7_64x256``, with the same size and pin layer, a write port and a read port.
+A row is never read in the cycle it is written (the header is written in cycle 3 and first read in cycle 18).
+
+A one-entry-a-row VTEP table would leave about a third of 1,024 random tunnels without a place.
+Two entries a row under an invertible hash still leave about 106 without a place, since the count of tunnels on a row is close to Poisson with mean 1 and a row keeps 0.368 + 2 x 0.264 = 0.896 of them on average.
+A software-written displacement of the row, shared by each of 128 groups of tunnels, lets software move a whole group to rows with room.
+
+Sizing
+======
+
+Contexts
+--------
+
+``CONTEXTS`` is the same in all four slices and is set after the first synthesis of the whole slice.
+The peak workload starts a two-copy packet every 2 cycles in each slice.
+Such a packet holds its context for about 23 cycles, so a slice needs at least 23 / 2 = 11.5, that is 12 contexts.
+The allowed range is therefore 12 to 20.
+If the one-copy residence grows to 24 cycles, the minimum becomes 13.
+
+Within that range, ``CONTEXTS`` takes the value for which the whole design as placed comes nearest 280,000 cells.
+A context costs about 2,150 cells a slice, from the estimates of 62,000 cells a slice at 16 contexts and 175,000 cells in all at 4.
+At synthesis the design then holds about
+
+   N(C) = 4 x (62,000 + 2,150 x (C - 16)) + 30,000 + 7,184
+
+cells, where 7,184 is the count of the top's port buffers.
+That is about 285,000 at 16 contexts and 251,000 at 12.
+The flow adds hold buffers at the SRAM inputs, the clock trees and repair buffers, so the growth seen at the first placement is counted before the choice.
+With 10% growth, for example, the nearest value is 12, and with 5% it is 14.
+Both levels stay well under the 110,000 cells that one sign-off run can take on this machine (a slice synthesizes to about 71,000 at 20 contexts).
+
+Cells and area
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 24 32
+
+   * - Level
+     - Own cells
+     - Macros
+     - Area
+   * - ``mre_slice`` at 16 contexts
+     - about 62,000, about 10,500 um2
+     - 8, 11,540 um2
+     - 150 x 240 um = 36,000 um2
+   * - ``mre_top``
+     - about 30,000, about 4,000 um2, and 7,184 port buffers, about 730 um2
+     - 8, 9,030 um2
+     - 640 x 320 um, north band 640 x 75 um
+
+Floorplan
+=========
+
+Outline
+-------
+
+The slice's macros take 6 x 16.72 x 84.0 + 2 x 33.25 x 46.8 = 11,540 um2.
+With about 10,500 um2 of cells, a utilization of 62% counted with the macros needs (10,500 + 11,540) / 0.62 = 35,550 um2, and the slice is about 150 x 240 um.
+
+The four slices stand in one row along the south edge in the R0 orientation only, since mirroring would reverse their pin order.
+With channels of 12 um, the row is 4 x 150 + 3 x 12 = 636 um wide.
+The slices stand about 5 um north of the die edge, above a band of top-level rows that holds the port buffers, and the top's north band of about 75 um lies above them.
+The height is 5 + 240 + 75 = 320 um, and the outline of about 640 x 320 um keeps the required 2:1 ratio with the long edge south.
+
+South edge
+----------
+
+All four slices' header and copy links leave by the south edge in the egress pipeline's order.
+Each slice has 1,154 header pins and 642 copy pins, 1,796 in all, on a 150 um edge, or about 12 pins a micron.
+Every second track of M3 (72 nm) gives 13.9 places a micron and every second track of M5 (96 nm) gives 10.4, so neither layer alone leaves a margin over 12.
+The pins are spread over both layers, which offer about 24 places a micron.
+
+The top's 7,184 south pins stand at the same x as the slice pins they feed, so the links run straight north through the port-buffer band.
+A BUFx4 cell is 0.378 um wide, so the 12 buffers of one micron of edge need about 4.5 um of row.
+The 5 um band holds 18 rows of 0.27 um, about four times that.
+
+North band
+----------
+
+The north band is sized by the wires that cross it, not by its area, which its cells and banks fill to about (4,000 + 9,030) / 48,000 = 27%.
+The eight banks stand in its middle with the crossbars under them, and the register port stands under the north pins at the centre.
+About 1,400 crossbar and table-write bits must pass the bank row east to west.
+At the top these run on M2, M4 and M6, and the segment banks block M1 to M4 over 46.8 um of their height.
+A band of 55 um offers only about 1,150 such tracks across the bank row, too few for 1,400 wires.
+Each micron of band above the banks adds M2, M4 and M6 tracks at pitches of 36, 48 and 64 nm, about 64 tracks.
+The 20 um added above the bank row in a 75 um band gives about 1,280 more tracks, so even with half of them taken by the top's own logic the band offers about 1,800 tracks for the 1,400 wires.
+The global-route overflow of the top at the first placement checks this.
+
+Inside the slice
+----------------
+
+The parser and its input register sit over the header pins in the west, the two header-buffer macros in the south middle, and the walker and its copy register over the copy pins in the east.
+The context file stands in the middle.
+The VNI ways stand along the north edge beside the lookup pins, and the flood-list macros beside the walker.
+All SRAM pins lie on the macro's left edge on M4, so each macro is placed with that edge toward the logic it serves, in R0 or MY.
+Slices route on M1 to M6, and the top on M1 to M7, with M8 and M9 carrying power only.
+
+Clocks and timing
+=================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Clock
+     - Period
+     - Notes
+   * - ``core_clk``
+     - 690 ps (1.45 GHz)
+     - Setup at SS, 0.63 V, 100 C. Setup uncertainty 21 ps, hold uncertainty 8 ps. Hold also at FF.
+   * - ``reg_clk``
+     - 4.0 ns (250 MHz)
+     - Asynchronous to ``core_clk``, same uncertainties. Drives only the register port.
+   * - both, ``shift`` mode
+     - 10 ns
+     - ``scan_en`` at 1, both resets held inactive.
+
+.. list-table:: Port constraints, ``func`` mode
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - Clock
+     - Input and output delay
+   * - ``hdr*``, ``cp*``
+     - ``core_clk``
+     - 275 ps
+   * - ``cfg_*``
+     - ``reg_clk``
+     - 2.0 ns
+
+Paths between the two clocks, and from the raw resets, are bounded to one ``core_clk`` period (690 ps) of delay rather than declared false.
+The data that crosses is held stable for longer than the synchronizer's latency.
+
+At the slow corner a stage has 690 - 21 = 669 ps, and with the 5% derate on cells and nets its logic and wires may take about 669 / 1.05 = 637 ps at underated delay.
+An SRAM read takes about 240 ps of the 669 with its derate, which leaves about 430 ps for the wire to a register and its setup, too little for a wide compare or multiplexer.
+Every SRAM output is therefore registered before any wide logic.
+A slice boundary signal has a register on each side, so the wire between them has a whole stage, and the crossbar round trip gives each crossing of the top a stage of its own.
+The header and copy pins connect to the slices without a top register, so between the pin and the slice's port register there are 690 - 275 - 21 = 394 ps for the port buffer, the wires and the clock latency.
+The SRAM read figure rests on the kit's typical-only views and is an estimate.
+
+At most 32% of cells may be SLVT.
+RVT and LVT are the default, and SLVT is used on critical paths only.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the centre of the north edge.
+The top's tree drives the four slice clock pins with matched latency.
+It balances the top's own registers against the slices' registers, taking each slice's insertion delay from its timing model, so that the boundary registers on either side of a slice pin see the same clock.
+The SRAM clock pins are sinks of the register tree and are balanced with the registers.
+``reg_clk`` drives only the register-port logic near the north pins.
+
+Clock gates and synchronizers are wrappers, ``mre_clock_gate`` around ``ICGx1_ASAP7_75t_R`` and ``mre_sync2``, a two-flop chain.
+The test enable of every clock gate is ``scan_en``.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop on a chain of its own clock domain, except those of the reset synchronizers (``mre_reset_sync``), which alone have asynchronous resets and stay off the chains.
+Flip-flops are swapped to ``SDFH`` cells after the floorplan and stitched by location after global placement.
+Each slice has 8 chains and the top 4 of its own, 36 in all, which are the bits of ``scan_in`` and ``scan_out``.
+A chain never mixes clock domains, so the ``reg_clk`` flip-flops of the register port take one of the top's four chains.
+The RTL drives ``scan_out`` to 0, and the chains exist only in the netlist.
+
+Resets
+======
+
+Each level has its own synchronizer, ``mre_reset_sync``, for every clock (one in each slice for ``core_clk``, and one for each clock at the top).
+Two flip-flops with asynchronous assertion and synchronous release give a gate, which passes through two more plain flip-flops to give the synchronous clear, ``rst_clear``.
+The asynchronous assertion only closes the ports (``port_open`` falls at once, and ``hdr_ready``, ``cp_valid`` and the core-side acknowledge are ANDed with it after their flip-flops).
+The clear itself is synchronous and follows two edges later, so a reset that asserts close to an edge never reaches a table's write controls through a clear that arrives in mid-cycle.
+The ports open again only after the clear has ended.
+
+A reset of ``core_clk`` alone clears every context, pending lookup, credit, queue and counter, and the table writer.
+It keeps the contents of every table (the stash too), the displacement registers, the staging words and the core's read-data register.
+A reset of ``reg_clk`` alone clears the register port's handshake and nothing else, so traffic goes on.
+Kittiwake-MRE Interface, section Resets, gives the outcome at the ports of each reset at any point.
+
+Power
+=====
+
+Grid
+----
+
+Each slice has M1 and M2 rails, M5 straps running north-south and M6 straps running east-west, and its M6 straps are its power pins.
+The top repeats the slice's strap pitches and offsets over its own area, measured from the die origin, and places every slice origin on a multiple of those pitches.
+Each slice strap then continues a top strap in all four placements.
+
+The top adds M7 straps over the whole die, landing on the slices' M6, and M8 and M9 for power only.
+Bumps sit on a 50 um grid with VDD and VSS alternating in both directions, about 13 columns by 6 rows.
+M9 straps run north-south at a 25 um pitch with alternating nets, offset by 12.5 um from the bump columns, so every bump has a wide strap of its own net 12.5 um away.
+M8 allows straps of 2 um at most, and one M8 strap of each net in every 50 um would drop about 1.2% by itself.
+M8 therefore carries several 2 um straps of each net in every 50 um, running east-west, and its pitch need not follow the bumps.
+Each bump's 16 um pad joins only the strap of its own net, and the top's analysis is fed at those pads.
+
+Drop budget
+-----------
+
+The static drop limit is 3% at 1.25 times the peak-workload power, from the bumps through both levels.
+Since the drops of the two levels add, the limit is shared as 2.5% for the top (bumps to slice pins) and 0.5% for the slice (pins to cells).
+At 0.63 V these are 15.75 mV and 3.15 mV.
+Static drop is linear in current, so at the workload's own power the limits are 2.5 / 1.25 = 2.0% (12.6 mV) for the top and 0.5 / 1.25 = 0.4% (2.52 mV) for the slice.
+The peak power is estimated at about 350 mW, about 0.69 A at 1.25 times peak, or about 18 mA for each of some 39 VDD bumps.
+
+A slice's M6 straps are not an ideal supply.
+Current enters them only where the top's M7 straps land and flows along M6 to the slice's M5 straps between landings, a drop that grows with the square of the M7 pitch.
+The slice's analysis is therefore fed only at those landing points, and the worst of the four placements is taken.
+Slice origins follow the M5 and M6 pitches, not the M7 pitch, so the landings can differ between placements.
+The M7 pitch is chosen so that the slice keeps its 0.4% limit on this basis.
+
+SRAM power
+----------
+
+The peak workload assumes 4 mW for each SRAM macro read every cycle.
+The kit's SRAM views charge 1.345 pJ on each clock edge, 2.69 pJ a cycle or 3.9 mW at 1.45 GHz, so the power analysis adds 0.1 mW to each kit macro.
+The generated two-port view gives 4 mW a read cycle by itself.
+All 40 macros reading every cycle give at most 160 mW.
+Every figure that rests on these views is an estimate.
+
+Verification
+============
+
+The testbench is self-checking against the reference model and runs the whole design.
+It is written from this specification and Kittiwake-MRE Interface, not from the RTL.
+``u_slice0`` is the instance whose power is measured, and the workload run gives the activity for power.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Run
+     - Traffic and checks
+     - Prints
+   * - workload
+     - Two-member nodes with every member passing, so each slice starts a packet every 2 cycles, reads a top table every cycle and emits a copy every cycle. Keys are spread so that no two slices meet on a bank.
+     - ``FIGURE copy_rate_pct`` and ``FIGURE table_read_pct``, the lowest slice's copies and table reads per cycle in percent over the steady window (goal 99 or more)
+   * - latency
+     - Single packets without contention, some with one to three wholly dropped leading nodes, which give ``D``.
+     - ``FIGURE first_copy_latency``, the largest over packets whose first node holds a passing member (goal 24 or less)
+   * - one_copy
+     - One-member flood lists without contention.
+     - ``FIGURE start_interval``, the mean cycles between accepted headers of the slowest slice in the steady window, and ``FIGURE contexts`` (the product must be 24 or less)
+   * - flood_all
+     - One flow flooded to all four pipes at once. Checks that request combining keeps each slice's start interval.
+     - nothing
+   * - random
+     - Random traffic at all 13 inner offsets, with drops, empty lists and back-pressure. Checks every copy and that every context comes back.
+     - nothing
+   * - table_writes
+     - Table writes to one slice and to all four during traffic, and row rewrites under lookups.
+     - nothing
+   * - errors
+     - Every malformed case, VNI and VTEP misses, lists that loop to the walk bound, and the counters.
+     - nothing
+   * - reset_core
+     - ``core_rst_n`` alone in mid-traffic at several phases of the register handshake, with transfers offered, and an access in the first cycle after the reset ends.
+     - nothing
+   * - reset_reg
+     - ``reg_rst_n`` alone in the same way.
+     - nothing
+   * - drain
+     - Flood-node reuse by the drain-marker procedure under long back-pressure.
+     - nothing
+   * - displacement
+     - A full VTEP table of 1,024 tunnels placed with displacements, and displacement changes during traffic.
+     - nothing
+
+The reference model's placement test (``tests/test_model.py``) places 1,024 random tunnels and 2,048 random VNIs by the procedures of Kittiwake-MRE Interface and reports how many fit.
+
+Short scripts of the project cover what the sign-off command does not.
+They run a scan shift simulation through every chain and a four-state simulation in which no control output is unknown after reset.
+They also check flat timing across both levels, the SLVT share, grid continuity in every placement, the floorplan and scan rules, and they draw the IR maps at 1.25 times peak.
+
+The sign-off command checks both levels, with the testbench on RTL and netlists, coverage, mutants, equivalence, clock-domain crossings (``crossings``), timing in every mode at both corners, the power grid and static drop (``ir``), and DRC and LVS.
+Each run that decides something is recorded in the runs table with its stage, WNS, TNS, hold, overflow, DRC count and area.
