@@ -1,0 +1,152 @@
+module mre_copy_output (
+  input  logic         clk,
+  input  logic         rst_clear,
+  input  logic         scan_en,
+  input  logic         port_open,
+
+  input  logic         push_valid,
+  input  logic         push_copy,
+  input  logic         push_end,
+  input  logic [4:0]   push_ctx,
+  input  logic [127:0] push_desc,
+  output logic         push_ready,
+
+  output logic         header_read_valid,
+  output logic [4:0]   header_read_ctx,
+  input  logic [511:0] header_read_data,
+
+  output logic         cp_valid,
+  input  logic         cp_ready,
+  output logic [511:0] cp_hdr,
+  output logic [127:0] cp_desc,
+
+  output logic         release_valid,
+  output logic [4:0]   release_ctx,
+  output logic         ev_copy
+);
+
+  localparam int ENTRY_W = 135;
+
+  logic [1:0]         count;
+  logic [ENTRY_W-1:0] slot0;
+  logic [ENTRY_W-1:0] slot1;
+  logic [ENTRY_W-1:0] incoming;
+
+  logic       out_copy;
+  logic       out_token;
+  logic       out_end;
+  logic [4:0] out_ctx;
+  logic       copy_clk;
+
+  logic               accept;
+  logic               out_free;
+  logic               pop;
+  logic               next_valid;
+  logic [ENTRY_W-1:0] next_entry;
+
+  assign incoming = {push_copy, push_end, push_ctx, push_desc};
+
+  // ready comes from the registered count alone, so cp_ready never reaches
+  // back into the walk. two entries are enough for one copy a cycle.
+  assign push_ready = count != 2'd2;
+
+  assign accept = out_copy && port_open && cp_ready;
+  assign out_free = !out_copy || accept;
+  assign pop = (count != 2'd0) && out_free;
+
+  // the header buffer is read for the entry that heads the queue next cycle,
+  // and again in every cycle it waits, because the macro output is valid for
+  // one cycle only
+  always_comb begin
+    next_valid = 1'b0;
+    next_entry = slot0;
+    case (count)
+      2'd0: begin
+        next_valid = push_valid;
+        next_entry = incoming;
+      end
+      2'd1: begin
+        next_valid = !pop || push_valid;
+        next_entry = pop ? incoming : slot0;
+      end
+      default: begin
+        next_valid = 1'b1;
+        next_entry = pop ? slot1 : slot0;
+      end
+    endcase
+  end
+
+  assign header_read_valid = next_valid && next_entry[ENTRY_W-1];
+  assign header_read_ctx = next_entry[132:128];
+
+  // copy queue
+  always_ff @(posedge clk) begin
+    if (rst_clear) begin
+      count <= 2'd0;
+    end else begin
+      count <= count + 2'(push_valid) - 2'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_valid && ((count == 2'd0) || ((count == 2'd1) && pop))) begin
+      slot0 <= incoming;
+    end else if (pop && (count == 2'd2)) begin
+      slot0 <= slot1;
+    end
+    if (push_valid && (count == 2'd1) && !pop) begin
+      slot1 <= incoming;
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (rst_clear) begin
+      out_copy <= 1'b0;
+      out_token <= 1'b0;
+    end else if (pop) begin
+      out_copy <= slot0[ENTRY_W-1];
+      out_token <= !slot0[ENTRY_W-1];
+    end else if (out_free) begin
+      out_copy <= 1'b0;
+      out_token <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      out_end <= slot0[133];
+      out_ctx <= slot0[132:128];
+    end
+  end
+
+  mre_clock_gate u_gate (
+    .clk(clk),
+    .enable(pop && slot0[ENTRY_W-1]),
+    .scan_en(scan_en),
+    .gated_clk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    cp_hdr <= header_read_data;
+    cp_desc <= slot0[127:0];
+  end
+
+  assign cp_valid = out_copy && port_open;
+
+  // retire in the cycle after the last copy is accepted
+  always_ff @(posedge clk) begin
+    if (rst_clear) begin
+      release_valid <= 1'b0;
+      ev_copy <= 1'b0;
+    end else begin
+      release_valid <= (accept && out_end) || out_token;
+      ev_copy <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_ctx <= out_ctx;
+  end
+
+endmodule
