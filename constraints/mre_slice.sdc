@@ -1,0 +1,70 @@
+# Sign-off reads a mode file, which names its mode and sources this file.
+# Synthesis and layout read this file alone: functional periods with
+# scan_en left free, so that shift paths get hold repair as well.
+if {![info exists mode]} {
+  set mode flow
+}
+set core_period [expr {$mode eq "shift" ? 10000 : 690}]
+
+# core_clk
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 21 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM views are typical only, so they take twice the derate
+set typical_only [get_lib_cells {*/fakeram_256x128 */ram_1r1w_64x256}]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_delay $typical_only
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# South links take the top's 275 ps plus 15 ps for the top's port buffer
+# and its straight wire to the slice edge.
+set south_budget 290
+set south_inputs [get_ports {hdr_valid hdr_data[*] hdr_meta[*] cp_ready}]
+set south_outputs [get_ports {hdr_ready cp_valid cp_hdr[*] cp_desc[*]}]
+set_input_delay {*}$outside -max $south_budget $south_inputs
+set_input_delay {*}$outside -min 0 $south_inputs
+set_output_delay {*}$outside -max $south_budget $south_outputs
+set_output_delay {*}$outside -min 0 $south_outputs
+
+# North links are registered on both sides, and each side takes 40% of
+# the period, which leaves a fifth for the wire between them.
+set north_budget [expr {0.4 * $core_period}]
+set north_inputs [get_ports {vtep_rsp_* seg_rsp_* tbl_valid tbl_op[*] tbl_addr[*] tbl_data[*]}]
+set north_outputs [get_ports {vtep_req_* seg_req_* tbl_done tbl_rdata[*] tbl_drained}]
+set_input_delay {*}$outside -max $north_budget $north_inputs
+set_input_delay {*}$outside -min 0 $north_inputs
+set_output_delay {*}$outside -max $north_budget $north_outputs
+set_output_delay {*}$outside -min 0 $north_outputs
+
+# scan ports
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $north_budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $north_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# core_rst_n is asynchronous and reaches only the reset synchronizer, whose
+# release is retimed there. Its wire is held to one core_clk period.
+set_max_delay 690 -ignore_clock_latency -from [get_ports core_rst_n]
+# the synchronizer is the hold check of the raw reset
+set_false_path -hold -from [get_ports core_rst_n]
+
+# In the flow only: scan_en changes between shift and capture and then holds
+# for a whole 10 ns shift cycle, 14 core_clk periods, before the next edge.
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 14 -from [get_ports scan_en]
+  set_multicycle_path -hold 13 -from [get_ports scan_en]
+}
