@@ -1,0 +1,63 @@
+include = "signoff/mre_slice.limits.toml"
+design = "designs/mre_slice.json"
+
+[files]
+synth = "build/mre_slice/synth/mre_slice.v"
+def = "build/mre_slice/final/mre_slice.def"
+gds = "build/mre_slice/final/mre_slice.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["views/fakeram_256x128.sv"]
+
+[[macro]]
+name = "ram_1r1w_64x256"
+lef = "views/ram_1r1w_64x256.lef"
+lib = { slow = "views/ram_1r1w_64x256.lib", typical = "views/ram_1r1w_64x256.lib", fast = "views/ram_1r1w_64x256.lib" }
+model = ["views/ram_1r1w_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mre_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mre_slice.shift.sdc"]
+
+# south links: the top's 275 ps plus its port buffer and straight wire
+[[timing.port]]
+name = ["hdr_*", "cp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.29]
+output_ns = [0.0, 0.29]
+
+# north links, registered on both sides: 40% of the period each side
+[[timing.port]]
+name = ["vtep_*", "seg_*", "tbl_*", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.276]
+output_ns = [0.0, 0.276]
+
+# shift mode keeps the south budgets and gives the north links 40% of 10 ns
+[[timing.port]]
+name = ["hdr_*", "cp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.29]
+output_ns = [0.0, 0.29]
+
+[[timing.port]]
+name = ["vtep_*", "seg_*", "tbl_*", "scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after placement"

@@ -1,0 +1,33 @@
+include = "signoff/mre_top.limits.toml"
+design = "designs/mre_top.json"
+
+[files]
+synth = "build/mre_top/synth/mre_top.v"
+def = "build/mre_top/final/mre_top.def"
+gds = "build/mre_top/final/mre_top.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["views/fakeram_256x128.sv"]
+
+[[macro]]
+name = "ram_1r1w_64x256"
+lef = "views/ram_1r1w_64x256.lef"
+lib = { slow = "views/ram_1r1w_64x256.lib", typical = "views/ram_1r1w_64x256.lib", fast = "views/ram_1r1w_64x256.lib" }
+model = ["views/ram_1r1w_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["views/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["views/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mre_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mre_top.shift.sdc"]
