@@ -1,0 +1,73 @@
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export REPO_DIR := $(abspath $(FLOW_DIR)/..)
+export TOP_DIR := $(FLOW_DIR)/mre_top
+
+export DESIGN_NAME = mre_top
+export PLATFORM = asap7
+
+# synthesis
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/mre_top.v
+export SDC_FILE = $(REPO_DIR)/constraints/mre_top.sdc
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# The slice is a hard macro. Its own flow's views are taken once they
+# exist, and until then the provisional ones of scripts/top_slice_abstract.py.
+SLICE_VIEWS := $(REPO_DIR)/build/mre_slice/views
+ifneq ($(wildcard $(SLICE_VIEWS)/mre_slice.lef),)
+  export SLICE_LEF = $(SLICE_VIEWS)/mre_slice.lef
+  SLICE_SLOW_LIB = $(SLICE_VIEWS)/mre_slice_slow.lib
+  SLICE_FAST_LIB = $(firstword $(wildcard $(SLICE_VIEWS)/mre_slice_fast.lib) $(SLICE_SLOW_LIB))
+else
+  export SLICE_LEF = $(WORK_HOME)/slice/mre_slice.lef
+  SLICE_SLOW_LIB = $(WORK_HOME)/slice/mre_slice.lib
+  SLICE_FAST_LIB = $(SLICE_SLOW_LIB)
+endif
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(SLICE_LEF)
+BANK_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+            $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LIBS = $(BANK_LIBS) $(SLICE_SLOW_LIB)
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIBS) $(SLICE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIBS) $(SLICE_FAST_LIB)
+
+# outline and slice origins, derived from the slice's size and the grid
+TOP_FLOORPLAN = python3 $(REPO_DIR)/scripts/top_floorplan.py --slice-lef $(SLICE_LEF) \
+  --grid $(FLOW_DIR)/grid.tcl
+export DIE_AREA := $(shell $(TOP_FLOORPLAN) die)
+export CORE_AREA := $(shell $(TOP_FLOORPLAN) core)
+export SLICE_ORIGINS := $(shell $(TOP_FLOORPLAN) slices)
+
+# floorplan hooks
+export FOOTPRINT_TCL = $(TOP_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/mre_slice/scan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/pads.tcl
+
+# Rows stop 2.16 um beside a macro and 1.08 um above and below it. The
+# narrow halo keeps 14 rows under the slices for the port buffers and more
+# rows over and under the bank row, where the crossbar wires pass.
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+
+# routing layers; M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement: the port buffers go in before global placement, the south
+# ones under their pins
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/port_buffers.tcl
+export DONT_BUFFER_PORTS = 1
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+
+# reports
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl

@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+"""Print the bump pads of the top's DEF as the sign-off's power sources, in TOML."""
+
+import argparse
+import re
+from pathlib import Path
+
+PAD_UM = 16.0
+LAYER = "M9"
+NETS = ("VDD", "VSS")
+
+# A bump touches its whole pad, so each pad is fed at a 3 x 3 array of
+# points over it rather than at its centre alone.
+SPREAD_UM = (-6.0, 0.0, 6.0)
+
+POINT = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+def pads(text):
+    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    section = re.search(r"^SPECIALNETS\b(.*?)^END SPECIALNETS", text, re.M | re.S).group(1)
+    found = {net: set() for net in NETS}
+    for statement in section.split(";"):
+        head = re.match(r"\s*-\s+(\S+)", statement)
+        if not head or head.group(1) not in NETS:
+            continue
+        boxes = []
+        for piece in re.split(r"\+ ROUTED|\bNEW\b", statement)[1:]:
+            words = piece.split()
+            points = POINT.findall(piece)
+            if len(words) < 2 or words[0] != LAYER or len(points) != 2:
+                continue
+            half = int(words[1]) / 2
+            (xa, ya), (xb, yb) = points
+            xb = xa if xb == "*" else xb
+            yb = ya if yb == "*" else yb
+            xa, ya, xb, yb = (float(value) for value in (xa, ya, xb, yb))
+            if xa == xb:
+                boxes.append((xa - half, min(ya, yb), xa + half, max(ya, yb)))
+            else:
+                boxes.append((min(xa, xb), ya - half, max(xa, xb), ya + half))
+        for layer, *corners in re.findall(
+                r"\+\s*RECT\s+(\w+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
+            if layer == LAYER:
+                boxes.append(tuple(float(value) for value in corners))
+        for x0, y0, x1, y1 in boxes:
+            if abs((x1 - x0) / units - PAD_UM) < 1e-3 and abs((y1 - y0) / units - PAD_UM) < 1e-3:
+                found[head.group(1)].add(((x0 + x1) / 2 / units, (y0 + y1) / 2 / units))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", type=Path, required=True)
+    args = parser.parse_args()
+
+    found = pads(args.def_file.read_text())
+    for net in NETS:
+        if not found[net]:
+            raise SystemExit(f"no {PAD_UM:g} um {LAYER} pads of {net} in {args.def_file}")
+
+    print(f"# {len(found['VDD'])} VDD and {len(found['VSS'])} VSS bump pads of {args.def_file.name}")
+    print("[power]")
+    for net in NETS:
+        points = [(x + dx, y + dy) for x, y in sorted(found[net]) for dx in SPREAD_UM for dy in SPREAD_UM]
+        print(f"sources.{net} = [")
+        for x, y in points:
+            print(f'  ["{LAYER}", {x:.3f}, {y:.3f}],')
+        print("]")
+
+
+if __name__ == "__main__":
+    main()
