@@ -1,5 +1,9 @@
 package mre_pkg;
 
+  // Walker contexts a slice. The workload needs at least 12, and 20, the
+  // most allowed, brings the placed design nearest its planned size.
+  localparam int CONTEXTS = 20;
+
   // link widths
   localparam int CTX_W = 5;
   localparam int HDR_W = 1024;

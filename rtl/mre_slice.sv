@@ -1,7 +1,7 @@
 module mre_slice
   import mre_pkg::*;
 #(
-  parameter int CONTEXTS = 16
+  parameter int CONTEXTS = mre_pkg::CONTEXTS
 ) (
   input  logic                  hdr_valid,
   output logic                  hdr_ready,

@@ -1,7 +1,7 @@
 module mre_table_writer
   import mre_pkg::*;
 #(
-  parameter int CONTEXTS = 16
+  parameter int CONTEXTS = mre_pkg::CONTEXTS
 ) (
   input  logic clk,
   input  logic rst_clear,

@@ -54,8 +54,6 @@ module mre_top (
 
   localparam int CTX_W = mre_pkg::CTX_W;
 
-  // must match the default of mre_slice
-  localparam int SLICE_CONTEXTS = 16;
 
   logic core_port_open;
   logic core_rst_clear;
@@ -365,9 +363,7 @@ module mre_top (
     .access_rdata(access_rdata)
   );
 
-  mre_table_writer #(
-    .CONTEXTS(SLICE_CONTEXTS)
-  ) u_table_writer (
+  mre_table_writer u_table_writer (
     .clk(core_clk),
     .rst_clear(core_rst_clear),
     .access_valid(access_valid),
