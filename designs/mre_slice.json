@@ -53,7 +53,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=one_copy",
+      "+test=flood_all",
+      "+test=random",
+      "+test=errors",
+      "+test=table_writes",
+      "+test=drain",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=random +seed=2"
     ],
     "instance": "dut.u_slice0"
   },

@@ -16,6 +16,15 @@ lef = "views/ram_1r1w_64x256.lef"
 lib = { slow = "views/ram_1r1w_64x256.lib", typical = "views/ram_1r1w_64x256.lib", fast = "views/ram_1r1w_64x256.lib" }
 model = ["views/ram_1r1w_64x256.sv"]
 
+# the top's banks, for the bench, which runs the whole design
+[[macro]]
+name = "fakeram_256x64"
+model = ["views/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["views/fakeram7_64x256.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mre_slice.func.sdc"]
