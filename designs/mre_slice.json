@@ -57,13 +57,14 @@
       "+test=latency",
       "+test=one_copy",
       "+test=flood_all",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=errors",
       "+test=table_writes",
       "+test=drain",
       "+test=core_reset",
-      "+test=reg_reset",
-      "+test=random +seed=2"
+      "+test=reg_reset"
     ],
     "instance": "dut.u_slice0"
   },

@@ -1466,8 +1466,12 @@ module mre_tb;
       copies_min = window_copies[0];
       accepts_min = window_accepts[0];
       for (int k = 1; k < 4; k++) begin
-        if (window_copies[k] < copies_min) copies_min = window_copies[k];
-        if (window_accepts[k] < accepts_min) accepts_min = window_accepts[k];
+        if (window_copies[k] < copies_min) begin
+          copies_min = window_copies[k];
+        end
+        if (window_accepts[k] < accepts_min) begin
+          accepts_min = window_accepts[k];
+        end
       end
       drain();
       for (int k = 0; k < 4; k++) begin
