@@ -9,6 +9,15 @@ PNR := /usr/local/bin/laypnr
 PNR_THREADS := 8
 pnr_flow_args = OPENROAD_EXE=$(PNR) NUM_CORES=$(PNR_THREADS)
 
+# The tree builder spends skew on timing unless it is bounded (ps).
+PNR_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 40
+
+# The ECO pads only the ends that miss its hold margin, and aims 2 ps past it.
+PNR_ECO_HOLD_ARGS := -hold_missed_only -hold_beyond 2
+
+# overflow in tracks after the last global route of a log
+pnr_route_overflow = awk '/^Total / {overflow = $$NF} END {print overflow}' $(1)
+
 # simulation
 SIM := poppy
 
