@@ -100,7 +100,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.sum
 # floorplan: the netlist into the stock flow, outline, pins, scan swap,
 # macros, taps and grid
 $(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth/$(1).v FORCE
-	$$(call stamp,$$< $$(filter-out %/report_timing.tcl,$$(wildcard flow/$(1)/*)) flow/grid.tcl \
+	$$(call stamp,$$< $$(filter-out %/report_timing.tcl $$($(1)_LATER_FILES),$$(wildcard flow/$(1)/*)) flow/grid.tcl \
 	  constraints/$(1).sdc $$($(1)_MACRO_LIBS) $$($(1)_MACRO_LEFS),$$(LAYOUT_DONT_USE) $$(pnr_flow_args))
 
 $(call results,$(1))/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sum
@@ -108,7 +108,7 @@ $(call results,$(1))/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sum
 
 # placement, then a DEF for the checks and a timing report
 $(BUILD)/$(1)/place.sum: $(call results,$(1))/2_floorplan.odb FORCE
-	$$(call stamp,$$< flow/$(1)/config.mk flow/$(1)/report_timing.tcl,$$(LAYOUT_DONT_USE) $$(pnr_flow_args))
+	$$(call stamp,$$< flow/$(1)/config.mk flow/$(1)/report_timing.tcl $$($(1)_PLACE_FILES),$$(LAYOUT_DONT_USE) $$(pnr_flow_args))
 
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/place.sum
 	rm -f $(call results,$(1))/3_place.odb.def

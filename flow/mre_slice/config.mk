@@ -26,11 +26,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # cells, 776 um2 more once 10,638 flops become scan flops, and 11,539 um2
 # of macros by their outlines (six fakeram_256x128, two ram_1r1w_64x256).
 # At 62% that asks 28,093 um2 of core. The width stays 150 um, set by the
-# 1,796 south pins and the top's row of four slices, so the core is
-# 145.692 um (2,698 sites) by 192.78 um (714 rows). The flood list column
-# on the east edge needs 187.1 um of that height.
-export DIE_AREA = 0 0 150.012 197.1
-export CORE_AREA = 2.16 2.16 147.852 194.94
+# 1,796 south pins and the top's row of four slices. The first routed run
+# added about 1,100 um2 of hold and repair buffers, and global routing
+# overflowed where the header pins under the header buffer turn west, so
+# the core has 56 rows more than 62% asks and the header buffer stands
+# higher: 145.692 um (2,698 sites) by 207.9 um (770 rows).
+export DIE_AREA = 0 0 150.012 212.22
+export CORE_AREA = 2.16 2.16 147.852 210.06
 export FOOTPRINT_TCL = $(SLICE_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_DIR)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl
@@ -42,7 +44,32 @@ export PDN_TCL = $(SLICE_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-# placement
+# placement, with the scan chains stitched and the port buffers settled
+# once the cells have places
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/place_post.tcl
+export LAYER_PARASITICS_FILE = $(SLICE_DIR)/parasitics.tcl
+
+# clock tree, then timing repair against the register tree's mean arrival
+export PRE_CTS_TCL = $(SLICE_DIR)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_DIR)/cts_post.tcl
+export SLICE_CONSTRAINTS = $(REPO_DIR)/constraints/mre_slice.sdc
+export SKIP_REPORT_METRICS = 1
+
+# repair margins in ps
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 5
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/grt_post.tcl
+
+# final database and GDS, where the SRAMs have no layout of their own
+export POST_FINAL_REPORT_TCL = $(SLICE_DIR)/final_post.tcl
+export GDS_ALLOW_EMPTY = fakeram.*|ram_1r1w_64x256
+
+# timing models, one corner a session
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -11,9 +11,13 @@ namespace eval slice {
   # which rows beside a macro get no tap cell.
   variable way_channel 20.0
 
-  # rows south of the header buffer and the flood list, for the link
-  # registers and port buffers under the south pins
+  # rows south of the flood list, for the link registers and port buffers
+  # under the south pins
   variable south_band 15.12
+
+  # The header pins under the header buffer turn west below it, since the
+  # macro blocks M3, so its band is deeper than the flood list's.
+  variable buffer_band 30.24
 
   # A macro's y is a multiple of both the M4 track pitch (0.048), so that
   # its pins sit on tracks, and the row height (0.27).

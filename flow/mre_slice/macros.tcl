@@ -80,7 +80,7 @@ slice::place *u_vni_lookup*u_way3* $x $y R0
 
 # header buffer in the south middle, back to back: the low half faces the
 # parser in the west, the high half the copy output in the east
-set y $slice::south_band
+set y $slice::buffer_band
 slice::place *u_header_buffer*u_low* [expr {$core_width / 2 - $halo - $buffer_width}] $y R0
 slice::place *u_header_buffer*u_high* [expr {$core_width / 2 + $halo}] $y MY
 

@@ -1,0 +1,28 @@
+source [file join $::env(SLICE_DIR) summary.tcl]
+
+# gcell edges whose usage a congestion report puts over their capacity
+proc overflowed {report} {
+  set source [open $report]
+  set text [read $source]
+  close $source
+  set count 0
+  foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+    if {$usage > $capacity} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The incremental routes after timing repair can leave a few gcell edges
+# over capacity, so the whole design is routed once more. Where the late
+# nets held to their layers still leave a track or two over, as at the
+# header buffer's corners, it is routed again without timing.
+set congestion $::env(REPORTS_DIR)/congestion_final.rpt
+global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose
+if {[overflowed $congestion]} {
+  global_route -congestion_iterations 30 -critical_nets_percentage 0 \
+    -congestion_report_file $congestion -verbose
+}
+estimate_parasitics -global_routing
+write_summary 5_1_grt

@@ -1,0 +1,26 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# the final database at the one corner that CORNERS names
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# The constraints are read without the port drivers, because
+# write_timing_model would count the driving cell into every arc.
+set source [open $::env(SLICE_CONSTRAINTS)]
+set text [read $source]
+close $source
+regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
+set views_sdc $::env(RESULTS_DIR)/mre_slice_views.sdc
+set target [open $views_sdc w]
+puts -nonewline $target $text
+close $target
+
+set ::clock_tree_built 1
+source $views_sdc
+set_propagated_clock [all_clocks]
+
+set view_corner $::env(CORNERS)
+write_timing_model -library_name mre_slice_$view_corner -cell_name mre_slice \
+  $::env(SLICE_VIEWS)/mre_slice_$view_corner.lib
