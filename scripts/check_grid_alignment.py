@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Check that every M5 and M6 strap of the slice continues a top strap in each placement of the slice."""
 
 import argparse
 import re
