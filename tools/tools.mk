@@ -25,3 +25,6 @@ SIM := poppy
 EQUIV := eqcheck
 
 tool_versions = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version
+
+# four-state reset simulation
+reset_sim = tools/reset_sim.sh
