@@ -28,3 +28,6 @@ tool_versions = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) 
 
 # four-state reset simulation
 reset_sim = tools/reset_sim.sh
+
+# scan shift simulation of a routed level
+scan_shift = tools/scan_shift.sh
