@@ -84,7 +84,8 @@
     "fakeram_256x128",
     "ram_1r1w_64x256",
     "fakeram_256x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "mre_slice"
   ],
   "platform": "asap7",
   "flow": {

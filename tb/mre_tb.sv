@@ -215,6 +215,7 @@ module mre_tb;
   longint model_count [4][8];
   longint accepted_total [4];
   longint copies_total [4];
+  longint copy_history [4][512];
   int latency_passing [$];
   int packets_across_writes = 0;
   int latency_dropped [$];
@@ -244,9 +245,12 @@ module mre_tb;
   // register port master
   bit master_busy = 1'b0;
   bit master_abort = 1'b0;
+  bit quick_master = 1'b0;
   realtime request_time = 0.0;
   realtime ack_time = 0.0;
+  longint request_cycle = 0;
   event ack_seen;
+  bit request_low_before = 1'b0;
 
   // one process runs every access, so the handshake code exists once
   bit access_requested = 1'b0;
@@ -1455,6 +1459,11 @@ module mre_tb;
       longint accepts_min;
       real window_start_ns;
       real window_end_ns;
+      bit [31:0] value;
+      bit [127:0] offsets;
+      bit [127:0] common_offsets;
+      int slice;
+      int offset;
       start_up();
       load_spread(1'b1);
       set_traffic(100, 100);
@@ -1472,6 +1481,33 @@ module mre_tb;
         if (window_accepts[k] < accepts_min) begin
           accepts_min = window_accepts[k];
         end
+      end
+
+      // A counter read samples its counter a fixed number of cycles after the request is taken.
+      // With a copy leaving in almost every cycle, the copy counters pin that number down.
+      common_offsets = '1;
+      for (int i = 0; i < 16; i++) begin
+        slice = i % 4;
+        reg_read(REG_COUNT + 16'(16 * slice + COUNT_COPIES), value);
+        offsets = '0;
+        for (int d = 0; d < 128 && request_cycle + d <= cycle; d++) begin
+          offsets[d] = 32'(copy_history[slice][(request_cycle + d) % 512]) == value;
+        end
+        if (offsets == '0) begin
+          fail($sformatf("slice %0d copy counter read %0d, a count the copy link never had", slice, value));
+        end
+        common_offsets &= offsets;
+      end
+      if (common_offsets == '0) begin
+        fail("copy counter reads in traffic sample the counter at varying delays after the request is taken");
+      end else begin
+        for (int d = 127; d >= 0; d--) begin
+          if (common_offsets[d]) begin
+            offset = d;
+          end
+        end
+        note($sformatf("a copy counter read returns the copies made up to %0d cycles after the request is taken",
+                       offset));
       end
       drain();
       for (int k = 0; k < 4; k++) begin
@@ -1553,13 +1589,30 @@ module mre_tb;
       end
       measure_one_copy(500, crowded_interval);
       note($sformatf("start interval %0.3f with every slice on another row of one bank", crowded_interval));
+      check_shared_bank();
+
+      // VTEP banks apart and segments on four rows of segment bank 0. The VTEP answers keep coming
+      // while the bank serves each slice one cycle in four, so the segment request queues fill.
+      for (int k = 0; k < 4; k++) begin
+        crowded[k] = tunnel_source(k, 140 + 11 * k, 0, 70 + k);
+        segment_write(64 + 4 * k, 64'h0, ~64'h0, 24'(random32()));
+        vtep_insert(crowded[k], 64 + 4 * k);
+        auto_flows[k].delete();
+        auto_flows[k].push_back(make_flow(spread_vni[k % 2], crowded[k]));
+      end
+      measure_one_copy(500, crowded_interval);
+      note($sformatf("start interval %0.3f with every slice on another row of one segment bank", crowded_interval));
+      check_shared_bank();
+    endtask
+
+    static function automatic void check_shared_bank();
       for (int k = 0; k < 4; k++) begin
         if (window_accepts[k] * 10 < window_accepts[(k + 1) % 4] * 9) begin
           fail($sformatf("one bank shared unevenly: slice %0d took %0d headers, slice %0d took %0d", k,
                          window_accepts[k], (k + 1) % 4, window_accepts[(k + 1) % 4]));
         end
       end
-    endtask
+    endfunction
 
     // Every uncontended packet whose first node passes a member sees the same latency, and each
     // wholly dropped leading node adds the same cost, so both are checked exactly.
@@ -1848,6 +1901,11 @@ module mre_tb;
       send(1, make_flow(vni_ring, hit_source));
       send(2, make_flow(vni_ring, hit_source, 2, 15));
       send(3, make_flow(vni_loop, miss_source, 2, 15));
+
+      // loops of two copies a node, where each next node is read again after the held node leaves
+      for (int k = 0; k < 3; k++) begin
+        send(k, make_flow(vni_loop, miss_source));
+      end
       for (int k = 0; k < 4; k++) begin
         send(k, make_flow(vni_ok, hit_source));
         send(k, make_flow(vni_dropped, miss_source));
@@ -1967,6 +2025,25 @@ module mre_tb;
       for (int k = 0; k < 4; k++) begin
         check_counters(k, COUNT_VTEP_MISS, COUNT_VTEP_MISS);
       end
+
+      // node commits while lists of eight nodes walk, two copies a node
+      for (int n = 0; n < 8; n++) begin
+        node_write(ALL, 44 + n, member(1'b1, 1'b0, 1, 21'h4400 + 21'(n)), 29'b0,
+                   member(1'b1, 1'b0, 2, 21'h4480 + 21'(n)), 29'b0, 45 + n, n == 7);
+      end
+      vni_insert(ALL, vnis[5], 16'h4005, 44, 1'b1);
+      for (int k = 0; k < 4; k++) begin
+        auto_flows[k].delete();
+        auto_flows[k].push_back(make_flow(vnis[5], sources[0]));
+        auto_flows[k].push_back(make_flow(vnis[5], colliding[k]));
+      end
+      set_traffic(100, 90);
+      source_auto = 4'b1111;
+      wait_cycles(60);
+      for (int i = 0; i < 24; i++) begin
+        node_write(ALL, 60, member(1'b1, 1'b0, 9, 21'h6000), 29'b0, 29'b0, 29'b0, 0, 1'b1);
+      end
+      drain();
     endtask
 
     // drain marker before a node is reused
@@ -1974,6 +2051,8 @@ module mre_tb;
       bit [31:0] source;
       bit [23:0] vni_a;
       bit [23:0] vni_b;
+      bit [23:0] vni_c;
+      bit [23:0] vni_d;
       bit [31:0] value;
       int polls;
       start_up();
@@ -2003,6 +2082,15 @@ module mre_tb;
       send(0, make_flow(vni_a, source));
       wait (cp_valid[0] == 1'b1 && cp_valid[2] == 1'b1);
       wait_cycles(60);
+
+      // rows with bit 9 set, which is the way for a bucket and ignored for stash and node rows
+      vni_c = 24'h0D00C0;
+      vni_d = 24'h0D00D0;
+      commit_row(TABLE_FLOOD, ALL, 53, 0, 512 + 53,
+                 {128'b0, 2'b00, 1'b1, 9'b0, 87'b0, member(1'b1, 1'b0, 5, 21'h5301)}, 4);
+      vni_insert(ALL, vni_c, 16'h500C, 53, 1'b1, 2);
+      commit_row(TABLE_STASH, ALL, 4, 0, 512 + 4, {192'b0, vni_entry(vni_d, 16'h500D, 53, 1'b1)}, 2);
+      reg_expect(REG_DRAINED, 32'hF, "DRAINED with packets held and no marker set");
 
       // unlink node 51 from list a and mark
       node_write(ALL, 50, member(1'b1, 1'b0, 1, 21'h5001), 29'b0, 29'b0, 29'b0, 0, 1'b1);
@@ -2036,6 +2124,10 @@ module mre_tb;
       auto_flows[0].push_back(make_flow(vni_a, source));
       auto_flows[0].push_back(make_flow(vni_b, source));
       source_auto = 4'b1111;
+      for (int k = 0; k < 4; k++) begin
+        send(k, make_flow(vni_c, source));
+        send(k, make_flow(vni_d, source));
+      end
       wait_cycles(300);
       drain();
     endtask
@@ -2145,6 +2237,11 @@ module mre_tb;
       disp_write(100, probe_value);
       malformed_pct = 3;
 
+      // a VNI that misses, so every counter has a count for the reset to clear
+      for (int k = 0; k < 4; k++) begin
+        auto_flows[k].push_back(make_flow(24'h0F00FF, reset_sources[k % 3]));
+      end
+
       // mid-traffic, a header offered at the first edge in reset
       set_traffic(100, 70);
       source_auto = 4'b1111;
@@ -2178,8 +2275,7 @@ module mre_tb;
       wait_cycles(200);
       drain();
       for (int k = 0; k < 4; k++) begin
-        check_counters(k, COUNT_ACCEPTED, COUNT_ACCEPTED);
-        check_counters(k, COUNT_COPIES, COUNT_COPIES);
+        check_counters(k, 0, 7);
       end
       check_contexts(make_flow(reset_vnis[0], reset_sources[0]));
       reg_expect(REG_DRAINED, 32'hF, "DRAINED after core reset");
@@ -2300,6 +2396,10 @@ module mre_tb;
       bit [31:0] value;
       start_up();
 
+      // The master samples cfg_ack 1 ns after each edge and drops cfg_req at once, so cfg_ack must
+      // fall at the very next edge. Both moves are within the 2 ns input delay of the port.
+      quick_master = 1'b1;
+
       // read-only, write-only and unmapped addresses
       reg_write(REG_ID, 32'h1234_5678);
       reg_expect(REG_ID, DEVICE_ID, "ID after a write");
@@ -2328,6 +2428,7 @@ module mre_tb;
       for (int w = 0; w < 8; w++) begin
         reg_expect(REG_STAGE + 16'(w), stage_word[w], "STAGE");
       end
+      quick_master = 1'b0;
 
       load_reset_tables();
       disp_write(100, probe_value);
@@ -2422,6 +2523,7 @@ module mre_tb;
         if (cp_valid[k] && cp_ready[k]) begin
           bench::check_copy(k);
         end
+        copy_history[k][cycle % 512] = copies_total[k];
       end
       for (int k = 0; k < 4; k++) begin
         if (hdr_valid[k] && hdr_ready[k]) begin
@@ -2475,6 +2577,12 @@ module mre_tb;
         waited = 0;
         do begin
           @(posedge reg_clk);
+          if (waited == 0) begin
+            request_cycle = cycle;
+          end
+          if (quick_master) begin
+            #(1.0);
+          end
           waited++;
         end while (!master_abort && !cfg_ack && waited <= 500);
         if (waited > 500) begin
@@ -2490,6 +2598,9 @@ module mre_tb;
           waited = 0;
           do begin
             @(posedge reg_clk);
+            if (quick_master) begin
+              #(1.0);
+            end
             waited++;
           end while (!master_abort && cfg_ack && waited <= 500);
           if (waited > 500) begin
@@ -2514,6 +2625,14 @@ module mre_tb;
         bench::fail("cfg_ack high with no access outstanding");
       end
     end
+  end
+
+  // checked mid-cycle, where cfg_req is the value that the next edge samples
+  always @(negedge reg_clk) begin
+    if (reg_judging && reg_rst_n && cfg_ack && request_low_before) begin
+      bench::fail("cfg_ack still high after an edge that saw cfg_req low");
+    end
+    request_low_before = !cfg_req;
   end
 
   // table writes
