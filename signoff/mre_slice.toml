@@ -70,3 +70,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after placement"
+
+# the raw reset is asserted asynchronously and released through the slice's own synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "core_rst_n reaches only the two asynchronous-reset flops of u_reset_sync"
