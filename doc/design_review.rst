@@ -7,7 +7,9 @@ They worked concrete cases through it step by step (area and pin counts against 
 The first review gave R1 to R14.
 A second review on the same terms worked the plan with those fixes and gave S1 to S6.
 Each of the six was checked against the plan, and all six held.
-The plan was fixed for every finding before design work began, and Kittiwake-MRE Specification describes the fixed design.
+The plan was fixed for every finding before design work began, and Kittiwake-MRE Specification describes the design as built.
+The last column names the testbench runs, the model test and the sign-off checks that cover each fix.
+Where a run record holds the result, it is named there.
 
 .. list-table::
    :header-rows: 1
@@ -22,12 +24,12 @@ The plan was fixed for every finding before design work began, and Kittiwake-MRE
      - With one-member lists at 16 contexts, a walker that reads a packet's first node only while the previous node is emitted starts a packet every 3 cycles against 1.5.
      - high
      - Each first node is read as soon as the flood head is known and waits in an in-order node queue of at least four entries.
-     - one_copy
+     - one_copy (Testbench, coverage and mutants)
    * - R2
      - A one-copy packet holds its context for about 22 cycles. An extra wire stage in each crossbar direction makes it 26, or 1.63 cycles a packet at 16 contexts.
      - medium
      - Residence of at most 24 cycles is the budget. The round trips stay at 5 cycles, and an added stage is paid for elsewhere.
-     - one_copy, runs table
+     - one_copy (Testbench, coverage and mutants)
    * - R3
      - Four-member nodes give a copy every cycle but a table read only one cycle in four, so the peak workload toggles the crossbars at a quarter of the assumed rate.
      - medium
@@ -42,12 +44,12 @@ The plan was fixed for every finding before design work began, and Kittiwake-MRE
      - A header offered as ``core_rst_n`` falls is taken at the next edge while stage 1 loads its reset value, and is lost. A synchronous clear misses context entries behind closed clock gates.
      - high
      - ``hdr_ready``, ``cp_valid`` and the core acknowledge are closed by the reset at once, and reset forces every clock gate open.
-     - reset_core, reset_reg
+     - core_reset, reg_reset
    * - R6
      - A core reset that ends mid-handshake lets the cleared request synchronizer take the old request as new while the master drives the next address.
      - medium
-     - Operands and the request level are held in ``reg_clk`` registers. The late acknowledge is specified.
-     - reset_core, reset_reg
+     - Operands and the request level are held in ``reg_clk`` registers. After a core reset the core takes no request for 16 cycles, so a late acknowledge retires its request first. The late acknowledge is specified.
+     - core_reset, reg_reset
    * - R7
      - A node that points to itself makes the walker emit forever, and packets with no copy never free their contexts. Freeing early lets a late response land in a reused context.
      - high
@@ -57,12 +59,12 @@ The plan was fixed for every finding before design work began, and Kittiwake-MRE
      - Three wholly dropped leading nodes pass 24 cycles without contention, and no design bounds the first copy for any number of them.
      - medium
      - The bound is stated for a packet whose first node holds a passing member, with a fixed cost ``D`` for each dropped node.
-     - latency
+     - latency (Testbench, coverage and mutants)
    * - R9
      - A direct-mapped VTEP table gives 1,024 random tunnels only about 650 places, and the rest lose split-horizon and DF filtering.
      - high
      - Two entries a row under an invertible hash, independent hashes for the VNI ways, and a stated insert procedure.
-     - tests/test_model.py placement, displacement
+     - ``tests/test_model.py``, table_writes
    * - R10
      - At 9 of the 13 inner offsets up to 34 bytes of the inner header lie beyond the 128-byte window.
      - medium
@@ -81,18 +83,18 @@ The plan was fixed for every finding before design work began, and Kittiwake-MRE
    * - R13
      - About 1,400 east-west bits must pass the bank row on about 1,150 tracks in a 55 um band, and the planned heights summed to 315 um, not 310.
      - medium
-     - A north band of about 75 um, an outline of about 640 x 320 um and slices of about 150 x 240 um.
-     - first placement global-route overflow
+     - A north band of at least 75 um and an outline twice as wide as high. As built, the band is 95.04 um high.
+     - Global route of the top's first placement, which still overflows by 23 tracks at the bank row (Top, first placement). Open.
    * - R14
      - At 16 contexts the design reaches about 285,000 cells at synthesis, before hold buffers at about 5,400 SRAM inputs, the trees and repair.
      - low
      - ``CONTEXTS`` is set from the first synthesis with the growth seen at the first placement counted.
-     - runs table
+     - Slice, first synthesis and placement
    * - S1
      - Ten hash bits select one two-entry row, and 1,024 random tunnels keep only about 918 (0.896 a row). About 106 have no place and no other row to move to.
      - high
      - A 128-entry displacement table XORed into the row by seven tag bits. Software places each group in rows with room.
-     - tests/test_model.py placement, displacement
+     - ``tests/test_model.py``, table_writes
    * - S2
      - A queued packet still holds the old pointer to node 11 under back-pressure. Software unlinks node 11 and reuses it for another tenant, and the packet is then emitted to that tenant's ports.
      - high
@@ -102,12 +104,12 @@ The plan was fixed for every finding before design work began, and Kittiwake-MRE
      - The asynchronously asserted reset drives the synchronous clears, so it can reach a row's address flip-flops before an edge but not the write enable, and overwrite another row.
      - high
      - The asynchronous assertion only closes the ports. The clear follows through two more flip-flops, and the ports open after it ends.
-     - crossings, reset_core
+     - crossings, core_reset
    * - S4
      - Choosing ``CONTEXTS`` by cell count alone can pick 11 (about 242,000 cells at synthesis, 16% growth). Two-copy packets then start every 23 / 11 = 2.09 cycles, 96% against the 99% goals.
      - medium
      - ``CONTEXTS`` is chosen within 12 to 20.
-     - workload, runs table
+     - workload (Testbench, coverage and mutants)
    * - S5
      - The slice's analysis takes its whole M6 straps as an ideal supply, while current enters them only where M7 lands, so both levels can pass while the total exceeds 3%.
      - medium
@@ -117,4 +119,4 @@ The plan was fixed for every finding before design work began, and Kittiwake-MRE
      - A core reset before ``reg_clk`` sees a commit's acknowledge leaves the request high. The core commits again from staging words that the reset cleared, writes zeros and reports success.
      - high
      - The staging words and the core's read data are not reset, so a repeated commit writes the same row with the same data.
-     - reset_core
+     - core_reset

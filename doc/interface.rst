@@ -376,7 +376,7 @@ Tables
 ======
 
 SRAM contents, the stash, the displacement table and the staging words have no reset.
-They are undefined at power-up and are kept through both resets.
+They are undefined at power-up and are kept through both resets, so software must write every row that it relies on before traffic (see Initialisation).
 Tables cannot be read back, so software keeps its own copy of every row and writes whole rows.
 
 VNI table
@@ -687,8 +687,8 @@ No register clears on a read, and a repeated write or commit writes the same val
    * - 0x0001
      - CONTEXTS
      - RO
-     - ``CONTEXTS``
-     - contexts per slice
+     - 20
+     - contexts per slice, ``CONTEXTS``
    * - 0x0002
      - DRAINED
      - RO
@@ -791,9 +791,10 @@ Other table codes, and targets 5 to 7 for a slice table, write nothing and are a
 Initialisation
 --------------
 
-Before traffic, software writes every VNI bucket and all 8 stash entries in every slice, all 1,024 VTEP rows and all 128 displacements.
+Before the first header is offered, software writes every VNI bucket and all 8 stash entries in every slice, all 1,024 VTEP rows and all 128 displacements.
 It also writes segment 0, every segment that a VTEP entry names, and every flood node that a list reaches.
 Entries not in use are written with their valid bit 0.
+The displacement table must be written in full before VTEP lookups begin, because every lookup is displaced and an unwritten entry sends it to an undefined row.
 
 Slice links
 ===========
@@ -876,9 +877,34 @@ Inserting a tunnel
 
 A lookup uses the displacement in force when its request is displaced at the top, and finds the group in its old or its new rows during the move.
 
-The numbers of VNIs and tunnels placed by these procedures, from the reference model's placement test, will be stated here.
+The reference model places 1,024 random tunnels and 2,048 random VNIs by these procedures on 20 seeds (``python3 -m model.placement --tunnels 1024 --vnis 2048 --seeds 20``).
 
-.. figure-pending: VNI and VTEP placement
+.. list-table:: Placement over 20 seeds
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Case
+     - Range
+     - Mean
+   * - Tunnels placed, direct-mapped, one entry a row
+     - 626 to 665
+     - 644.5
+   * - Tunnels placed, two entries a row, no displacement
+     - 902 to 932
+     - 918.1
+   * - Tunnels left unplaced with displacement
+     - 0
+     - 0
+   * - VNIs needing the stash after relocation
+     - 0 to 9
+     - 3.7
+   * - VNIs left unplaced with the 8-entry stash
+     - 0 to 1
+     - 0.05
+
+Every tunnel was placed on every seed.
+One VNI was left without a place on one seed, so 2,048 arbitrary VNIs are not guaranteed to fit.
+An insert that finds no bucket after relocation and no free stash entry is rejected by software, which reports the table full.
 
 Reusing a flood node
 --------------------
@@ -959,11 +985,11 @@ Core reset
    * - Kept
      - Every table, the stash, the displacement table, the staging words and the core's read data. A row is never written in part by a reset.
    * - Register access whose acknowledge had reached the ``reg_clk`` synchronizer
-     - The acknowledge still reaches ``cfg_ack`` (a late acknowledge), with the data read before the reset. The access is not performed again.
+     - The acknowledge still reaches ``cfg_ack`` (a late acknowledge), with the data read before the reset, which the core keeps. The request is retired in ``reg_clk`` and the access is not performed again.
    * - Register access in progress without that
      - It is performed again after the reset with the same operands, which are held in ``reg_clk``. A repeated commit writes the same row with the same data, in every target. A repeated read returns the value at the repeat, so a counter read counts from 0.
    * - Reset ends
-     - ``hdrK_ready`` rises at once with every context free, and a header offered in that first cycle is accepted and handled with the kept tables. The core takes a register request from 16 ``core_clk`` cycles after the end, so that a late acknowledge retires its request first. An access issued before then waits.
+     - ``hdrK_ready`` rises at once with every context free, and a header offered in that first cycle is accepted and handled with the kept tables. The core takes no register request during the first 15 ``core_clk`` cycles after the end, and can take one at the 16th edge. A late acknowledge retires its request within that time, so the core does not see the request again. An access still pending then is performed.
 
 Register-port reset
 -------------------
@@ -977,6 +1003,6 @@ Register-port reset
    * - ``reg_rst_n`` falls
      - ``cfg_ack`` falls at once.
    * - While asserted
-     - The request and acknowledge levels are cleared. An access already taken may or may not be performed, and is never acknowledged. Traffic, tables and registers are not affected.
+     - The request and acknowledge levels are cleared, and no access taken before the reset is acknowledged. An access that the core has started is completed. An access that the core has not started is performed once if the core sees its request before the cleared level reaches it, and otherwise not at all. Traffic, tables and registers are not affected.
    * - Reset ends
      - The port takes a request at the first edge after the end that sees ``cfg_req`` high, once the core has withdrawn any acknowledge of the access before the reset. An access whose ``cfg_req`` stayed high through the reset is then performed with the same operands and acknowledged, possibly for the second time.

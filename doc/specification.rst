@@ -12,10 +12,12 @@ The slices share a source-VTEP table and an Ethernet-segment table, which stand 
 
 The design is built in ASAP7 for 1.45 GHz at the slow corner, as two levels.
 The slice is hardened once and placed four times.
-The top holds the shared tables and the four slice instances, about 280,000 cells and 40 SRAM macros in all as placed.
+The top holds the shared tables and the four slice instances, with 40 SRAM macros in all.
+As placed, it holds fewer cells than the plan's 280,000 (see Sizing).
 
-Every figure in this document is an estimate from the plan unless a run is named beside it.
-No figure has been measured yet.
+A measured figure names beside it the run record in which it was measured.
+Every other figure is an estimate from the plan.
+Timing and power figures that rest on the kit's typical-only SRAM views or on the generated two-port view are estimates even where measured.
 The ports, registers, table formats and the outcome of every collision are specified in Kittiwake-MRE Interface.
 
 .. list-table:: Names
@@ -33,7 +35,7 @@ The ports, registers, table formats and the outcome of every collision are speci
    * - Modes
      - ``func``, and ``shift`` with ``scan_en`` at 1 and both clocks at 10 ns
    * - Sizing parameter
-     - ``CONTEXTS``, walker contexts per slice, default 16, allowed 12 to 20
+     - ``CONTEXTS``, walker contexts per slice, 20 (set in ``rtl/mre_pkg.sv``), allowed 12 to 20
    * - Sign-off configurations
      - ``signoff/mre_top.toml`` and ``signoff/mre_slice.toml``
 
@@ -56,7 +58,7 @@ Units
    * - ``mre_lookup``
      - Sends the VTEP request, compares the tag, sends the dependent segment request, writes the results into the context.
    * - ``mre_context_file``
-     - ``CONTEXTS`` entries of about 500 bits, one clock gate per entry.
+     - ``CONTEXTS`` entries of about 260 bits, one clock gate per entry.
    * - ``mre_walker``
      - Node queue, member filter, flood list (``mre_flood_list``), header buffer (``mre_header_buffer``), copy register.
    * - ``mre_slice_table_port``
@@ -121,14 +123,12 @@ First copy
 ----------
 
 First-copy latency is counted in ``core_clk`` edges from the edge at which the header transfers to the edge at which its first copy transfers, with ``cp_ready`` held high.
-For a packet whose first node holds a passing member, and without contention at the top, the planned latency is 20 cycles against the required bound of 24.
+For a packet whose first node holds a passing member, and without contention at the top, the latency is 20 cycles against the required bound of 24 (latency run, Testbench, coverage and mutants).
 
 No design meets a fixed bound for any number of dropped nodes, so the bound holds for that condition only.
 Each node ahead of the first passing member that is wholly dropped adds a fixed cost of ``D`` cycles, the time to read, filter and discard one node, which does not depend on the packet.
-A packet with n such nodes therefore has its first copy within 20 + n x ``D`` cycles without contention.
-``D`` is measured by the latency run and will be stated here.
-
-.. figure-pending: dropped-node cost
+The latency run measures ``D`` = 1 cycle (Testbench, coverage and mutants).
+A packet with n such nodes therefore has its first copy within 20 + n cycles without contention.
 
 Residence and start interval
 ----------------------------
@@ -138,8 +138,9 @@ A one-copy packet's copy transfers at edge 20, its context is released at edge 2
 Each further copy of the packet adds one cycle.
 
 With every context busy, a slice starts a new packet every residence / ``CONTEXTS`` cycles.
-The requirement is a new one-copy packet every 24 / ``CONTEXTS`` cycles (1.5 cycles at 16 contexts), so the residence budget is 24 cycles.
-The plan uses 22 of them, which leaves room for two more stages in the whole pipeline and no more.
+The requirement is a new one-copy packet every 24 / ``CONTEXTS`` cycles (1.2 cycles at 20 contexts), so the residence budget is 24 cycles.
+The one_copy run measures a start interval of 1.102 cycles at 20 contexts, a residence of 1.102 x 20 = 22.0 cycles (Testbench, coverage and mutants).
+That leaves room for two more stages in the whole pipeline and no more.
 The crossbar round trips must therefore stay at 5 cycles, and a stage added anywhere is paid for by one taken out elsewhere.
 
 The walker reaches this rate only because it works on three packets at once.
@@ -160,7 +161,8 @@ A walk stops after 512 nodes, the size of the flood list, so a list that loops c
 Context file
 ------------
 
-The context file holds ``CONTEXTS`` entries of about 500 bits (metadata, VNI results, bridge domain, tag, flood pointer, member index and the segment fields).
+The context file holds ``CONTEXTS`` entries of about 260 bits (metadata, VNI results, bridge domain, tag, flood pointer, member index and the segment fields).
+Only metadata bits 47:0, which the copy descriptor carries, are stored, and the source address is kept as its 22-bit tag.
 It is written by the parser, the VNI lookup, both lookup returns and the walker, and read by the walker.
 It is built from flip-flops behind one clock gate per entry.
 Reset forces every gate open so that the synchronous clear reaches every entry.
@@ -245,43 +247,40 @@ Sizing
 Contexts
 --------
 
-``CONTEXTS`` is the same in all four slices and is set after the first synthesis of the whole slice.
+``CONTEXTS`` is the same in all four slices and was set after the first synthesis of the whole slice.
 The peak workload starts a two-copy packet every 2 cycles in each slice.
 Such a packet holds its context for about 23 cycles, so a slice needs at least 23 / 2 = 11.5, that is 12 contexts.
 The allowed range is therefore 12 to 20.
 If the one-copy residence grows to 24 cycles, the minimum becomes 13.
 
 Within that range, ``CONTEXTS`` takes the value for which the whole design as placed comes nearest 280,000 cells.
-A context costs about 2,150 cells a slice, from the estimates of 62,000 cells a slice at 16 contexts and 175,000 cells in all at 4.
-At synthesis the design then holds about
-
-   N(C) = 4 x (62,000 + 2,150 x (C - 16)) + 30,000 + 7,184
-
-cells, where 7,184 is the count of the top's port buffers.
-That is about 285,000 at 16 contexts and 251,000 at 12.
-The flow adds hold buffers at the SRAM inputs, the clock trees and repair buffers, so the growth seen at the first placement is counted before the choice.
-With 10% growth, for example, the nearest value is 12, and with 5% it is 14.
-Both levels stay well under the 110,000 cells that one sign-off run can take on this machine (a slice synthesizes to about 71,000 at 20 contexts).
+At 16 contexts the slice synthesized to 29,482 cells, and the design as placed came to about 175,000 cells (Slice, first synthesis and placement).
+That is far below the plan's 62,000 cells a slice, because a context entry came out at about 260 bits against the planned 500.
+Every allowed value therefore leaves the design short of 280,000, and ``CONTEXTS`` is 20, the largest.
 
 Cells and area
 --------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 24 24 32
+   :widths: 18 40 14 28
 
    * - Level
-     - Own cells
+     - Cells
      - Macros
-     - Area
-   * - ``mre_slice`` at 16 contexts
-     - about 62,000, about 10,500 um2
+     - Outline
+   * - ``mre_slice`` at 20 contexts
+     - 32,517 synthesized (11,826 registers), 38,129 placed, 45,265 routed and 3,997 taps
      - 8, 11,540 um2
-     - 150 x 240 um = 36,000 um2
+     - 150.012 x 212.22 um (770 rows), 64% utilized
    * - ``mre_top``
-     - about 30,000, about 4,000 um2, and 7,184 port buffers, about 730 um2
+     - 34,125 placed, 7,302 of them port buffers
      - 8, 9,030 um2
-     - 640 x 320 um, north band 640 x 75 um
+     - 625.212 x 312.66 um
+
+The slice's figures are from Slice, first routed layout, and the top's from Top, first placement.
+The design as placed is therefore about 4 x 45,000 + 34,000 = 215,000 cells, below the plan's 280,000 even at the largest allowed ``CONTEXTS``.
+Both levels stay well under the 110,000 cells that one sign-off run can take on this machine.
 
 Floorplan
 =========
@@ -290,12 +289,17 @@ Outline
 -------
 
 The slice's macros take 6 x 16.72 x 84.0 + 2 x 33.25 x 46.8 = 11,540 um2.
-With about 10,500 um2 of cells, a utilization of 62% counted with the macros needs (10,500 + 11,540) / 0.62 = 35,550 um2, and the slice is about 150 x 240 um.
+The slice is 150.012 um wide, the width that its 1,796 south pins need (see South edge).
+Its first floorplan, at 62% utilization counted with the macros and 16 contexts, was 197.1 um high (Slice, first synthesis and placement).
+At 20 contexts the first global route overflowed over the header-buffer macros, which the 512 bits of header-buffer data must cross on M6 alone.
+The header buffers were therefore moved north, and the outline was made 56 rows taller.
+The routed slice is 150.012 x 212.22 um and 64% utilized (Slice, first routed layout).
 
 The four slices stand in one row along the south edge in the R0 orientation only, since mirroring would reverse their pin order.
-With channels of 12 um, the row is 4 x 150 + 3 x 12 = 636 um wide.
-The slices stand about 5 um north of the die edge, above a band of top-level rows that holds the port buffers, and the top's north band of about 75 um lies above them.
-The height is 5 + 240 + 75 = 320 um, and the outline of about 640 x 320 um keeps the required 2:1 ratio with the long edge south.
+Slice origins lie on multiples of 10.8 um, the strap step of the grid, which is also a multiple of the site width and of the south pin layers' tracks.
+The slice pitch is therefore 151.2 um, which leaves channels of 1.188 um, and the row is 3 x 151.2 + 150.012 = 603.612 um wide.
+With 10.8 um at each end the die is 625.212 um wide, and it is 312.66 um high to keep the required 2:1 ratio with the long edge south.
+The slices stand 5.4 um north of the die edge, above a band of top-level rows that holds the port buffers, and the north band above them is 95.04 um high (Top, first placement).
 
 South edge
 ----------
@@ -307,24 +311,25 @@ The pins are spread over both layers, which offer about 24 places a micron.
 
 The top's 7,184 south pins stand at the same x as the slice pins they feed, so the links run straight north through the port-buffer band.
 A BUFx4 cell is 0.378 um wide, so the 12 buffers of one micron of edge need about 4.5 um of row.
-The 5 um band holds 18 rows of 0.27 um, about four times that.
+The 5.4 um band holds 20 rows of 0.27 um, about four times that.
 
 North band
 ----------
 
-The north band is sized by the wires that cross it, not by its area, which its cells and banks fill to about (4,000 + 9,030) / 48,000 = 27%.
+The north band is sized by the wires that cross it, not by its area, which its cells and banks fill to about (4,000 + 9,030) / (625.212 x 95.04) = 22%.
 The eight banks stand in its middle with the crossbars under them, and the register port stands under the north pins at the centre.
 About 1,400 crossbar and table-write bits must pass the bank row east to west.
 At the top these run on M2, M4 and M6, and the segment banks block M1 to M4 over 46.8 um of their height.
 A band of 55 um offers only about 1,150 such tracks across the bank row, too few for 1,400 wires.
 Each micron of band above the banks adds M2, M4 and M6 tracks at pitches of 36, 48 and 64 nm, about 64 tracks.
 The 20 um added above the bank row in a 75 um band gives about 1,280 more tracks, so even with half of them taken by the top's own logic the band offers about 1,800 tracks for the 1,400 wires.
-The global-route overflow of the top at the first placement checks this.
+The band as built is 95.04 um high, yet the global route of the top's first placement still overflows by 23 tracks at the bank row (Top, first placement).
+This is open, and the top has not been routed.
 
 Inside the slice
 ----------------
 
-The parser and its input register sit over the header pins in the west, the two header-buffer macros in the south middle, and the walker and its copy register over the copy pins in the east.
+The parser and its input register sit over the header pins in the west, the two header-buffer macros in the middle with a band of 30.24 um below them for the header pins' wires, and the walker and its copy register over the copy pins in the east.
 The context file stands in the middle.
 The VNI ways stand along the north edge beside the lookup pins, and the flood-list macros beside the walker.
 All SRAM pins lie on the macro's left edge on M4, so each macro is placed with that edge toward the logic it serves, in R0 or MY.
@@ -350,19 +355,45 @@ Clocks and timing
      - 10 ns
      - ``scan_en`` at 1, both resets held inactive.
 
-.. list-table:: Port constraints, ``func`` mode
+.. list-table:: Port constraints, input and output delay
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 14 36 16 17 17
 
-   * - Ports
+   * - Level
+     - Ports
      - Clock
-     - Input and output delay
-   * - ``hdr*``, ``cp*``
+     - ``func``
+     - ``shift``
+   * - ``mre_top``
+     - ``hdr*``, ``cp*``
      - ``core_clk``
      - 275 ps
-   * - ``cfg_*``
+     - 275 ps
+   * - ``mre_top``
+     - ``scan_*``
+     - ``core_clk``
+     - 207 ps
+     - 3.0 ns
+   * - ``mre_top``
+     - ``cfg_*``
      - ``reg_clk``
      - 2.0 ns
+     - 2.0 ns
+   * - ``mre_slice``
+     - ``hdr_*``, ``cp_*``
+     - ``core_clk``
+     - 290 ps
+     - 290 ps
+   * - ``mre_slice``
+     - ``vtep_*``, ``seg_*``, ``tbl_*``, ``scan_*``
+     - ``core_clk``
+     - 276 ps
+     - 4.0 ns
+
+The slice's south budget is the top's 275 ps plus 15 ps for the top's port buffer and straight wire.
+Its north links are registered on both sides of the boundary, and each side takes 40% of the period (276 ps, and 4.0 ns of the 10 ns shift period).
+The slice's scan ports take the same budget as its north links, and the top's take 30% of the period, which leaves a tenth for the wire to the slices.
+Minimum delays are 0 at both levels.
 
 Paths between the two clocks, and from the raw resets, are bounded to one ``core_clk`` period (690 ps) of delay rather than declared false.
 The data that crosses is held stable for longer than the synchronizer's latency.
@@ -371,11 +402,33 @@ At the slow corner a stage has 690 - 21 = 669 ps, and with the 5% derate on cell
 An SRAM read takes about 240 ps of the 669 with its derate, which leaves about 430 ps for the wire to a register and its setup, too little for a wide compare or multiplexer.
 Every SRAM output is therefore registered before any wide logic.
 A slice boundary signal has a register on each side, so the wire between them has a whole stage, and the crossbar round trip gives each crossing of the top a stage of its own.
-The header and copy pins connect to the slices without a top register, so between the pin and the slice's port register there are 690 - 275 - 21 = 394 ps for the port buffer, the wires and the clock latency.
+The header and copy pins connect to the slices without a top register, so the slice has 690 - 290 - 21 = 379 ps between its pin and its port register.
 The SRAM read figure rests on the kit's typical-only views and is an estimate.
+The SRAM macros, whose views are typical only, take a derate of 10%, twice that of the cells.
+
+.. list-table:: Measured slack
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Level and stage
+     - Slack
+     - Run
+   * - ``mre_slice``, routed, setup at SS
+     - +5.7 ps
+     - Slice, first routed layout
+   * - ``mre_slice``, routed, hold at FF
+     - +1.7 ps
+     - Slice, first routed layout
+   * - ``mre_top``, placed with ideal clocks, setup at SS
+     - +8.3 ps
+     - Top, first placement
+
+Every path to or from an SRAM macro is timed with the kit's typical-only views or the generated two-port view, so these slacks are estimates.
+Shift mode has not been timed after routing.
 
 At most 32% of cells may be SLVT.
 RVT and LVT are the default, and SLVT is used on critical paths only.
+The routed slice has 3.3% SLVT cells (Slice, first routed layout).
 
 Clock trees
 -----------
@@ -392,9 +445,11 @@ The test enable of every clock gate is ``scan_en``.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop on a chain of its own clock domain, except those of the reset synchronizers (``mre_reset_sync``), which alone have asynchronous resets and stay off the chains.
+Every flip-flop is a scan flip-flop on a chain of its own clock domain, except the two flip-flops of each reset synchronizer (``mre_reset_sync``) that have asynchronous resets, which stay off the chains.
 Flip-flops are swapped to ``SDFH`` cells after the floorplan and stitched by location after global placement.
 Each slice has 8 chains and the top 4 of its own, 36 in all, which are the bits of ``scan_in`` and ``scan_out``.
+A slice's 8 chains hold 1,478 flip-flops each, its 11,826 registers less the two of its reset synchronizer (Slice, first routed layout).
+The ``SDFH`` output is inverted, and every chain has an even length, so no chain inverts from ``scan_in`` to ``scan_out``.
 A chain never mixes clock domains, so the ``reg_clk`` flip-flops of the register port take one of the top's four chains.
 The RTL drives ``scan_out`` to 0, and the chains exist only in the netlist.
 
@@ -472,7 +527,7 @@ It is written from this specification and Kittiwake-MRE Interface, not from the 
      - ``FIGURE copy_rate_pct`` and ``FIGURE table_read_pct``, the lowest slice's copies and table reads per cycle in percent over the steady window (goal 99 or more)
    * - latency
      - Single packets without contention, some with one to three wholly dropped leading nodes, which give ``D``.
-     - ``FIGURE first_copy_latency``, the largest over packets whose first node holds a passing member (goal 24 or less)
+     - ``FIGURE first_copy_latency``, the largest over packets whose first node holds a passing member (goal 24 or less), and ``FIGURE dropped_node_cycles``, which is ``D``
    * - one_copy
      - One-member flood lists without contention.
      - ``FIGURE start_interval``, the mean cycles between accepted headers of the slowest slice in the steady window, and ``FIGURE contexts`` (the product must be 24 or less)
@@ -480,32 +535,32 @@ It is written from this specification and Kittiwake-MRE Interface, not from the 
      - One flow flooded to all four pipes at once. Checks that request combining keeps each slice's start interval.
      - nothing
    * - random
-     - Random traffic at all 13 inner offsets, with drops, empty lists and back-pressure. Checks every copy and that every context comes back.
+     - Random traffic at all 13 inner offsets, with drops, empty lists and back-pressure, on three seeds. Checks every copy and that every context comes back.
      - nothing
    * - table_writes
-     - Table writes to one slice and to all four during traffic, and row rewrites under lookups.
+     - Table writes to one slice and to all four during traffic, row rewrites under lookups, and tunnels moved by displacement during traffic.
      - nothing
    * - errors
      - Every malformed case, VNI and VTEP misses, lists that loop to the walk bound, and the counters.
      - nothing
-   * - reset_core
+   * - core_reset
      - ``core_rst_n`` alone in mid-traffic at several phases of the register handshake, with transfers offered, and an access in the first cycle after the reset ends.
      - nothing
-   * - reset_reg
+   * - reg_reset
      - ``reg_rst_n`` alone in the same way.
      - nothing
    * - drain
      - Flood-node reuse by the drain-marker procedure under long back-pressure.
      - nothing
-   * - displacement
-     - A full VTEP table of 1,024 tunnels placed with displacements, and displacement changes during traffic.
-     - nothing
+
+At 20 contexts the workload run gives a copy rate and a table-read rate of 100% (Testbench, coverage and mutants).
 
 The reference model's placement test (``tests/test_model.py``) places 1,024 random tunnels and 2,048 random VNIs by the procedures of Kittiwake-MRE Interface and reports how many fit.
+Its results are given in Kittiwake-MRE Interface, section Software procedures.
 
 Short scripts of the project cover what the sign-off command does not.
 They run a scan shift simulation through every chain and a four-state simulation in which no control output is unknown after reset.
 They also check flat timing across both levels, the SLVT share, grid continuity in every placement, the floorplan and scan rules, and they draw the IR maps at 1.25 times peak.
 
 The sign-off command checks both levels, with the testbench on RTL and netlists, coverage, mutants, equivalence, clock-domain crossings (``crossings``), timing in every mode at both corners, the power grid and static drop (``ir``), and DRC and LVS.
-Each run that decides something is recorded in the runs table with its stage, WNS, TNS, hold, overflow, DRC count and area.
+Each run that decides something has a record in ``runs/`` with its stage, WNS, TNS, hold, overflow, DRC count and area.
