@@ -1,9 +1,11 @@
 # openroad -python -exit scripts/check_floorplan.py -- --level LEVEL --def DEF --config CONFIG --lef LEF...
 
 import argparse
+import json
 import re
 import sys
 import tomllib
+from pathlib import Path
 
 import odb
 
@@ -32,8 +34,14 @@ RULES = {
     },
 }
 
+# Signal pins of a hardened slice lie on its north and south edges, those
+# of an SRAM on one side edge.
+MACRO_PIN_SIDES = {"mre_slice": [{"north", "south"}]}
+SRAM_PIN_SIDES = [{"west"}, {"east"}]
+
 UTILIZATION_TOLERANCE = 5.0
 PIN_FRONT = 14.0
+CLOCK_GATE_MODULE = "mre_clock_gate"
 FLOP = re.compile(r"^(DFFHQN|DFFHQ|DFFLQN|DFFLQ)x")
 SCAN_FLOP = re.compile(r"^SDFHx")
 RESET_FLOP = re.compile(r"^DFFASRHQNx")
@@ -64,8 +72,51 @@ def bus_key(name, order):
     return order.index(base), index
 
 
-def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+# Shapes that only touch do not overlap. The tolerance absorbs the rounding
+# of microns, since rows end exactly at the halo.
+def overlaps(a, b, tolerance=1e-6):
+    return (a[0] < b[2] - tolerance and b[0] < a[2] - tolerance
+            and a[1] < b[3] - tolerance and b[1] < a[3] - tolerance)
+
+
+# strip of the given depth outside one edge of an outline
+def beside(outline, side, depth):
+    x0, y0, x1, y1 = outline
+    return {"west": (x0 - depth, y0, x0, y1), "east": (x1, y0, x1 + depth, y1),
+            "south": (x0, y0 - depth, x1, y0), "north": (x0, y1, x1, y1 + depth)}[side]
+
+
+# the edge that each pin shape touches, or lies nearest to
+def pin_sides(pins, outline):
+    sides = set()
+    for x0, y0, x1, y1 in pins:
+        gaps = {"west": x0 - outline[0], "east": outline[2] - x1,
+                "south": y0 - outline[1], "north": outline[3] - y1}
+        sides.add(min(gaps, key=gaps.get))
+    return sides
+
+
+# Whether the RTL of a level reaches a module, not looking into the blocks
+# that the level holds as hardened macros.
+def rtl_reaches(design_path, module, hardened):
+    design = json.loads(Path(design_path).read_text())
+    bodies = {}
+    for path in design["files"]:
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
+        for name, body in re.findall(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S):
+            bodies[name] = body
+    children = {name: {other for other in bodies if other != name
+                       and re.search(rf"^\s*{other}\s*(#|\w)", body, re.M)}
+                for name, body in bodies.items()}
+    seen = set()
+    waiting = [design["top"]]
+    while waiting:
+        name = waiting.pop()
+        if name in seen or name in hardened:
+            continue
+        seen.add(name)
+        waiting.extend(children.get(name, ()))
+    return module in seen
 
 
 def main():
@@ -74,6 +125,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--limits", help="locked limits; default signoff/LEVEL.limits.toml")
+    parser.add_argument("--design", help="the level's design description; default designs/LEVEL.json")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:])
     rules = RULES[args.level]
@@ -110,8 +162,10 @@ def main():
         report("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
                f"{utilization:.1f}% of {core_area:.0f} um2, target {target:.0f}% within {UTILIZATION_TOLERANCE:.0f}")
 
-    # macros: orientation, pin edge facing free core, halo and keep-out
-    halo = float(settings.get("MACRO_ROWS_HALO_X", "2"))
+    # macros: orientation, pin sides, pin edges facing free core, halo on
+    # each side and keep-out before each pin edge
+    halo_x = float(settings.get("MACRO_ROWS_HALO_X", "2"))
+    halo_y = float(settings.get("MACRO_ROWS_HALO_Y", settings.get("MACRO_ROWS_HALO_X", "2")))
     outlines = {inst.getName(): box(inst.getBBox()) for inst in macros}
     soft = [box(blockage.getBBox()) for blockage in block.getBlockages() if blockage.isSoft()]
     for inst in macros:
@@ -120,29 +174,35 @@ def main():
         orientation = inst.getOrient()
         report("orientation", orientation in rules["orientations"], f"{name} {orientation}")
 
-        pins_x = [box(iterm.getBBox())[0] for iterm in inst.getITerms()
-                  if iterm.getSigType() == "SIGNAL"]
-        if not pins_x:
+        pins = [box(iterm.getBBox()) for iterm in inst.getITerms() if iterm.getSigType() == "SIGNAL"]
+        if not pins:
             continue
-        west = sum(pins_x) / len(pins_x) < (outline[0] + outline[2]) / 2
-        if west:
-            front = (outline[0] - PIN_FRONT, outline[1], outline[0], outline[3])
-        else:
-            front = (outline[2], outline[1], outline[2] + PIN_FRONT, outline[3])
-        inside = front[0] >= core[0] - 1e-3 and front[2] <= core[2] + 1e-3
-        blocked = [other for other, shape in outlines.items() if other != name and overlaps(front, shape)]
-        report("pin edge", inside and not blocked,
-               f"{name} pins face {'west' if west else 'east'}"
-               + ("" if inside else ", toward the core edge")
-               + (f", toward {blocked[0]}" if blocked else ""))
+        sides = pin_sides(pins, outline)
+        allowed = MACRO_PIN_SIDES.get(inst.getMaster().getName(), SRAM_PIN_SIDES)
+        report("pin sides", sides in allowed,
+               f"{name} pins on {', '.join(sorted(sides))}"
+               + ("" if sides in allowed else f", expected {' or '.join(', '.join(sorted(a)) for a in allowed)}"))
 
-        ring = (outline[0] - halo, outline[1] - halo, outline[2] + halo, outline[3] + halo)
-        intruders = [cell.getName() for cell in cells if overlaps(ring, box(cell.getBBox()))]
+        # A front runs to the core's edge where that is nearer, as under
+        # the slices, whose south pins meet the top's pins at the die edge.
+        for side in sorted(sides):
+            room = {"west": outline[0] - core[0], "east": core[2] - outline[2],
+                    "south": outline[1] - core[1], "north": core[3] - outline[3]}[side]
+            front = beside(outline, side, min(PIN_FRONT, room))
+            blocked = [other for other, shape in outlines.items() if other != name and overlaps(front, shape)]
+            report("pin edge", room > 1e-3 and not blocked,
+                   f"{name} {side} pins face {min(PIN_FRONT, room):.1f} um of core"
+                   + (f", toward {blocked[0]}" if blocked else ""))
+            keepout = [shape for shape in soft if overlaps(shape, front)]
+            report("keep-out", bool(keepout), f"{name}: {len(keepout)} soft blockage before its {side} pins")
+
+        intruders = set()
+        for side, depth in (("west", halo_x), ("east", halo_x), ("south", halo_y), ("north", halo_y)):
+            ring = beside(outline, side, depth)
+            intruders |= {cell.getName() for cell in cells if overlaps(ring, box(cell.getBBox()))}
         report("halo", not intruders,
-               f"{name}: {len(intruders)} cells within {halo:g} um"
-               + (f", first {intruders[0]}" if intruders else ""))
-        keepout = [shape for shape in soft if overlaps(shape, front)]
-        report("keep-out", bool(keepout), f"{name}: {len(keepout)} soft blockage on its pin edge")
+               f"{name}: {len(intruders)} cells within {halo_x:g} um east and west or {halo_y:g} um north and south"
+               + (f", first {sorted(intruders)[0]}" if intruders else ""))
 
     # pins: sides, layers and the south order
     pins = {}
@@ -203,7 +263,10 @@ def main():
     gates = [name for name in masters if CLOCK_GATE.match(name)]
     report("scan flops", bool(scan) and not plain,
            f"{len(scan)} scan, {len(plain)} plain, {len(resets)} with asynchronous reset")
-    report("clock gates", bool(gates), f"{len(gates)} kept")
+    hardened = {inst.getMaster().getName() for inst in macros}
+    gated = rtl_reaches(args.design or f"designs/{args.level}.json", CLOCK_GATE_MODULE, hardened)
+    report("clock gates", bool(gates) == gated,
+           f"{len(gates)} kept, {'some' if gated else 'none'} in the RTL outside hardened blocks")
 
     print(f"{'FAIL' if failures else 'PASS'}  {args.level}: {len(failures)} rules missed")
     return 1 if failures else 0

@@ -87,13 +87,16 @@ def derive(slice_lef, grid_tcl):
     die_height = snap_nearest(slice_y + height + nm(NORTH_BAND), 2 * nm(ROW_HEIGHT))
 
     # The die is twice as wide as high, or as wide as the closest row of
-    # slices needs, whichever is wider.
+    # slices needs, whichever is wider. A die that the row widens grows in
+    # height to keep the aspect, and the north band takes the growth, since
+    # the wires past the bank row need more than the least band.
     margin = snap_up(nm(MIN_END_MARGIN), x_step)
     pitches = [k * x_step for k in range(width // x_step + 1, (width + nm(MAX_CHANNEL)) // x_step + 1)]
     if not pitches:
         raise SystemExit("no slice pitch on the grid leaves a channel of at most 12 um")
     closest = (SLICES - 1) * pitches[0] + width + 2 * margin
     die_width = max(snap_nearest(round(ASPECT * die_height), nm(SITE_WIDTH)), snap_up(closest, nm(SITE_WIDTH)))
+    die_height = max(die_height, snap_nearest(round(die_width / ASPECT), 2 * nm(ROW_HEIGHT)))
 
     # widest channel that still leaves both ends of the row their margin
     pitch = max(p for p in pitches if (SLICES - 1) * p + width + 2 * margin <= die_width)

@@ -126,23 +126,82 @@ def place_pins(grid):
     return placed
 
 
-def supply_straps(grid):
+def supply_straps(grid, width, height):
     pitch = grid["m6_pitch"]
     shift = grid["m6_width"] + grid["m6_spacing"]
+    half = grid["m6_width"] / 2
     straps = []
     y = grid["m6_offset"]
-    while y + shift + grid["m6_width"] / 2 < HEIGHT:
-        straps.append(("VSS", y))
-        straps.append(("VDD", y + shift))
+    while y + shift + half < height:
+        for net, centre in (("VSS", y), ("VDD", y + shift)):
+            straps.append((net, "M6", (1.08, centre - half, width - 1.08, centre + half)))
         y += pitch
     return straps
+
+
+def estimated_layout(grid):
+    pins = []
+    for pin, direction, layer, x, edge in place_pins(grid):
+        half = PIN_WIDTH[layer] / 2
+        y0, y1 = (0.0, PIN_LENGTH) if edge == "south" else (HEIGHT - PIN_LENGTH, HEIGHT)
+        pins.append((pin, direction, [(layer, (x - half, y0, x + half, y1))]))
+    return WIDTH, HEIGHT, pins, supply_straps(grid, WIDTH, HEIGHT)
+
+
+# Pins of a placed DEF, each shape moved to its place. A pin placed in any
+# orientation other than N would need its shapes turned, and the slice's
+# flow places none so.
+def def_layout(path):
+    text = path.read_text()
+    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    x0, y0, x1, y1 = (int(value) for value in
+                      re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                text).groups())
+    section = re.search(r"^PINS\b.*?;(.*?)^END PINS", text, re.M | re.S).group(1)
+    pins = []
+    straps = []
+    for statement in section.split(";"):
+        head = re.match(r"\s*-\s+(\S+)", statement)
+        if not head:
+            continue
+        name = head.group(1)
+        direction = re.search(r"\+\s*DIRECTION\s+(\w+)", statement).group(1).lower()
+        use = re.search(r"\+\s*USE\s+(\w+)", statement)
+        shapes = []
+        for port in re.split(r"\+\s*PORT\b", statement)[1:] or [statement]:
+            place = re.search(r"\+\s*(?:FIXED|PLACED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", port)
+            if not place:
+                raise SystemExit(f"{path}: pin {name} is not placed")
+            px, py, orient = int(place.group(1)), int(place.group(2)), place.group(3)
+            if orient != "N":
+                raise SystemExit(f"{path}: pin {name} is placed {orient}, only N is read")
+            for layer, a, b, c, d in re.findall(
+                    r"\+\s*LAYER\s+(\w+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", port):
+                box = (px + int(a) - x0, py + int(b) - y0, px + int(c) - x0, py + int(d) - y0)
+                shapes.append((layer, tuple(value / units for value in box)))
+        if use and use.group(1) in ("POWER", "GROUND"):
+            straps += [(name, layer, box) for layer, box in shapes]
+        else:
+            pins.append((name, direction, shapes))
+    return (x1 - x0) / units, (y1 - y0) / units, pins, straps
 
 
 def rect(x0, y0, x1, y1):
     return f"RECT {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;"
 
 
-def write_lef(path, pins, straps, grid):
+def port_shapes(shapes):
+    lines = []
+    current = None
+    for layer, box in shapes:
+        if layer != current:
+            lines.append(f"      LAYER {layer} ;")
+            current = layer
+        lines.append(f"        {rect(*box)}")
+    return lines
+
+
+def write_lef(path, width, height, pins, straps):
     lines = [
         "VERSION 5.8 ;",
         'BUSBITCHARS "[]" ;',
@@ -152,32 +211,20 @@ def write_lef(path, pins, straps, grid):
         "  CLASS BLOCK ;",
         "  ORIGIN 0 0 ;",
         "  FOREIGN mre_slice 0 0 ;",
-        f"  SIZE {WIDTH:.3f} BY {HEIGHT:.3f} ;",
+        f"  SIZE {width:.3f} BY {height:.3f} ;",
     ]
-    for pin, direction, layer, x, edge in pins:
-        half = PIN_WIDTH[layer] / 2
-        y0, y1 = (0.0, PIN_LENGTH) if edge == "south" else (HEIGHT - PIN_LENGTH, HEIGHT)
+    for pin, direction, shapes in pins:
         use = "CLOCK" if pin == CLOCK else "SIGNAL"
-        lines += [
-            f"  PIN {pin}",
-            f"    DIRECTION {direction.upper()} ;",
-            f"    USE {use} ;",
-            "    PORT",
-            f"      LAYER {layer} ;",
-            f"        {rect(x - half, y0, x + half, y1)}",
-            "    END",
-            f"  END {pin}",
-        ]
-    half = grid["m6_width"] / 2
+        lines += [f"  PIN {pin}", f"    DIRECTION {direction.upper()} ;", f"    USE {use} ;", "    PORT"]
+        lines += port_shapes(shapes)
+        lines += ["    END", f"  END {pin}"]
     for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
-        lines += [f"  PIN {net}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT", "      LAYER M6 ;"]
-        for strap_net, y in straps:
-            if strap_net == net:
-                lines.append(f"        {rect(1.08, y - half, WIDTH - 1.08, y + half)}")
+        lines += [f"  PIN {net}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT"]
+        lines += port_shapes([(layer, box) for strap_net, layer, box in straps if strap_net == net])
         lines += ["    END", f"  END {net}"]
     lines.append("  OBS")
     for layer in ("M1", "M2", "M3", "M4", "M5", "M6"):
-        lines += [f"    LAYER {layer} ;", f"      {rect(0, 0, WIDTH, HEIGHT)}"]
+        lines += [f"    LAYER {layer} ;", f"      {rect(0, 0, width, height)}"]
     lines += ["  END", "END mre_slice", "", "END LIBRARY", ""]
     path.write_text("\n".join(lines))
 
@@ -207,7 +254,7 @@ def timing(direction):
     ]
 
 
-def write_liberty(path):
+def write_liberty(path, area):
     ports = [port for group in (SOUTH, NORTH_WEST, NORTH_EAST) for port in group]
     lines = [
         "library (mre_slice) {",
@@ -244,7 +291,7 @@ def write_liberty(path):
         ]
     lines += [
         "  cell (mre_slice) {",
-        f"    area : {WIDTH * HEIGHT:.1f} ;",
+        f"    area : {area:.1f} ;",
         "    interface_timing : true ;",
         "    dont_use : true ;",
         "    dont_touch : true ;",
@@ -267,15 +314,27 @@ def write_liberty(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--grid", type=Path, default=ROOT / "flow" / "grid.tcl")
+    parser.add_argument("--def", dest="def_file", type=Path,
+                        help="the slice's placed DEF, for its outline and pins; without it they are estimates")
     parser.add_argument("--out", type=Path, required=True, help="folder for mre_slice.lef and .lib")
     args = parser.parse_args()
 
-    grid = read_grid(args.grid)
-    pins = place_pins(grid)
+    if args.def_file:
+        width, height, pins, straps = def_layout(args.def_file)
+    else:
+        width, height, pins, straps = estimated_layout(read_grid(args.grid))
+    expected = {bit for name, bits_wide, _direction in SOUTH + NORTH_WEST + NORTH_EAST
+                for bit in bits(name, bits_wide)} | {CLOCK}
+    found = {pin for pin, _direction, _shapes in pins}
+    if found != expected:
+        missing = sorted(expected - found) + sorted(found - expected)
+        raise SystemExit(f"{len(missing)} ports differ from the slice's port list, first {missing[0]}")
+
     args.out.mkdir(parents=True, exist_ok=True)
-    write_lef(args.out / "mre_slice.lef", pins, supply_straps(grid), grid)
-    write_liberty(args.out / "mre_slice.lib")
-    print(f"mre_slice {WIDTH} x {HEIGHT} um, {len(pins)} signal pins, in {args.out}")
+    write_lef(args.out / "mre_slice.lef", width, height, pins, straps)
+    write_liberty(args.out / "mre_slice.lib", width * height)
+    source = args.def_file or "estimates"
+    print(f"mre_slice {width:g} x {height:g} um, {len(pins)} signal pins, from {source}, in {args.out}")
 
 
 if __name__ == "__main__":

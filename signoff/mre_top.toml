@@ -6,6 +6,13 @@ synth = "build/mre_top/synth/mre_top.v"
 def = "build/mre_top/final/mre_top.def"
 gds = "build/mre_top/final/mre_top.gds"
 
+# the hardened slice, by its own level's hand-off views
+[[macro]]
+name = "mre_slice"
+lef = "build/mre_slice/views/mre_slice.lef"
+gds = "build/mre_slice/final/mre_slice.gds"
+lib = { slow = "build/mre_slice/views/mre_slice_slow.lib", typical = "build/mre_slice/views/mre_slice_typical.lib", fast = "build/mre_slice/views/mre_slice_fast.lib" }
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["views/fakeram_256x128.sv"]

@@ -62,12 +62,19 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement: the port buffers go in before global placement, the south
-# ones under their pins
+# ones under their pins, and setup repair follows global placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/place_repair.tcl
 export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY = 0.60
+
+# The north band is mostly empty, but the displacement multiplexers and the
+# crossbars draw their cells together at the die centre and at the slices'
+# pins. A low density and a routing target of 90% spread them enough for
+# the global router.
+export PLACE_DENSITY = 0.40
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl

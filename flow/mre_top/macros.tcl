@@ -1,6 +1,7 @@
 namespace eval top_macros {
-  # extra keep-out on a bank's pin edge for the escape of its M4 pins
-  variable pin_keepout 3.0
+  # Extra keep-out on a bank's pin edge for the escape of its M4 pins. The
+  # segment banks have eleven pins a micron there.
+  variable pin_keepout 5.0
 
   # A bank's y is a multiple of both the M4 track pitch (0.048), so that its
   # pins sit on tracks, and the row height (0.27).
@@ -12,6 +13,17 @@ namespace eval top_macros {
   # and M5 tracks.
   variable min_channel 20.0
   variable track_share 0.5
+
+  # strip over the slices' north pins kept free of cells, in um
+  variable pin_strip 10.8
+
+  # Height of the strip over the bank row, for the register port under the
+  # north pins and the write data. The strip under the row takes the rest
+  # of the band, because it also carries the links into the slices.
+  variable north_strip 12.96
+
+  # room at the die centre for the logic that the slices share
+  variable centre_gap 60.0
 
   proc microns {value} {
     return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
@@ -112,48 +124,61 @@ foreach inst $slices {
 }
 set band_top [top_macros::microns [$core yMax]]
 
-# The banks stand in one row in the middle of the band, VTEP banks west
-# and segment banks east. Two banks face each other across a channel in
-# which their crossbar logic rises from under the row, and pairs stand
-# back to back, so every pin edge faces logic. The segment banks return
-# the widest data (152 bits to every slice), so they take the half nearer
-# the middle of the slice row; the reverse order placed worse and
-# overflowed more.
+# The slices' north pins stand at seven a micron on M5 alone. A soft
+# blockage along their edge keeps the global placer's cells out of it, so
+# the lookup links and table links have horizontal tracks left to reach
+# them. A partial blockage would be better, but the detailed placer's check
+# rejects the tap cells under it.
+create_blockage -region [list $west $band_bottom $east [expr {$band_bottom + $top_macros::pin_strip}]] -soft
+
+# The banks stand in one row near the top of the band, the VTEP banks in
+# the west half and the segment banks in the east half. Two banks face each
+# other across a channel in which their own logic (address, write data and
+# read registers) stands, and pairs stand back to back, so every pin edge
+# faces logic. The halves leave a gap at the die centre for the logic that
+# all slices share: the displacement table with its four row multiplexers
+# and the crossbars' request queues and arbiters. East-west wires there pass
+# on M2 to M6 over the whole band, where the banks leave only M5 and M6.
 set vtep [top_macros::by_master fakeram_256x64]
 set segment [top_macros::by_master fakeram7_64x256]
 if {[llength $vtep] != 4 || [llength $segment] != 4} {
   utl::error FLW 942 "[llength $vtep] VTEP and [llength $segment] segment banks, four of each expected"
 }
+set halves [list [list [lrange $vtep 0 1] [lrange $vtep 2 3]] [list [lrange $segment 0 1] [lrange $segment 2 3]]]
 
 set row_height 0.0
 foreach inst [concat $vtep $segment] {
   set row_height [expr {max($row_height, [lindex [top_macros::size $inst] 1])}]
 }
 set step $top_macros::bank_step
-set row_y [expr {round((($band_bottom + $band_top - $row_height) / 2) / $step) * $step}]
+set row_y [expr {round(($band_top - $top_macros::north_strip - $row_height) / $step) * $step}]
 
-set pairs [list [lrange $vtep 0 1] [lrange $vtep 2 3] [lrange $segment 0 1] [lrange $segment 2 3]]
+# the west half ends half a gap west of the die centre
 set back_to_back [expr {2 * $::env(MACRO_ROWS_HALO_X)}]
-set row_width [expr {-$back_to_back}]
-set channels {}
-foreach pair $pairs {
+set west_width [expr {-$back_to_back}]
+foreach pair [lindex $halves 0] {
   lassign $pair left right
-  set channel [top_macros::channel $left $right]
-  lappend channels $channel
-  set row_width [expr {$row_width + [lindex [top_macros::size $left] 0] + $channel \
-                         + [lindex [top_macros::size $right] 0] + $back_to_back}]
+  set west_width [expr {$west_width + [lindex [top_macros::size $left] 0] + [top_macros::channel $left $right] \
+                          + [lindex [top_macros::size $right] 0] + $back_to_back}]
 }
-
 set die [[ord::get_db_block] getDieArea]
 set centre [expr {([top_macros::microns [$die xMin]] + [top_macros::microns [$die xMax]]) / 2}]
-set x [expr {$centre - $row_width / 2}]
-foreach pair $pairs channel $channels {
-  lassign $pair left right
-  set x [top_macros::on_sites $x]
-  top_macros::place_bank $left $x $row_y MY
-  set x [top_macros::on_sites [expr {$x + [lindex [top_macros::size $left] 0] + $channel}]]
-  top_macros::place_bank $right $x $row_y R0
-  set x [expr {$x + [lindex [top_macros::size $right] 0] + $back_to_back}]
+set starts [list [expr {$centre - $top_macros::centre_gap / 2 - $west_width}] \
+              [expr {$centre + $top_macros::centre_gap / 2}]]
+
+set channels {}
+foreach pairs $halves x $starts {
+  foreach pair $pairs {
+    lassign $pair left right
+    set channel [top_macros::channel $left $right]
+    lappend channels $channel
+    set x [top_macros::on_sites $x]
+    top_macros::place_bank $left $x $row_y MY
+    set x [top_macros::on_sites [expr {$x + [lindex [top_macros::size $left] 0] + $channel}]]
+    top_macros::place_bank $right $x $row_y R0
+    set x [expr {$x + [lindex [top_macros::size $right] 0] + $back_to_back}]
+  }
 }
-utl::info FLW 943 [format "bank row %.1f um wide at y = %.2f um, channels %s um" \
-  $row_width $row_y [join [lmap channel $channels {format %.2f $channel}] ", "]]
+utl::info FLW 943 [format "bank row from x = %.1f to %.1f um at y = %.2f um, channels %s um, centre gap %.1f um" \
+  [lindex $starts 0] [expr {$x - $back_to_back}] $row_y [join [lmap channel $channels {format %.2f $channel}] ", "] \
+  $top_macros::centre_gap]

@@ -48,12 +48,29 @@ foreach end $ends {
 set worst [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 1] 0]
 puts $report [format "%-14s %.1f ps" setup_wns [get_property $worst slack]]
 puts $report [format "%-14s %.1f ps" setup_tns $tns]
-puts $report [format "%-14s %d" failing_ends [llength $ends]]
+puts $report [format "%-14s %d endpoints" failing [llength $ends]]
 
-puts $report "\nslack  startpoint -> endpoint"
+# Worst paths, with the cells that drive along them after the startpoint
+# (buffers counted) and the summed bounding boxes of the nets they drive.
+set block [ord::get_db_block]
+puts $report "\nslack  cells  wire um  startpoint -> endpoint"
 foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 30 \
                -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack] {
-  puts $report [format "%6.1f  %s -> %s" [get_property $end slack] \
+  set drivers 0
+  set wire 0.0
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    incr drivers
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      set box [[$iterm getNet] getTermBBox]
+      set wire [expr {$wire + double([$box dx] + [$box dy]) / [$block getDbUnitsPerMicron]}]
+    }
+  }
+  puts $report [format "%6.1f  %5d  %7.0f  %s -> %s" [get_property $end slack] [expr {$drivers - 1}] $wire \
     [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
 }
 close $report

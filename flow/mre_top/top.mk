@@ -2,23 +2,44 @@
 # after them.
 
 mre_top_SLICE_VIEWS := $(BUILD)/mre_slice/views
+mre_top_SLICE_DEF := $(BUILD)/mre_slice/placed.def
 mre_top_PROVISIONAL := $(BUILD)/mre_top/slice
 mre_top_DEF := $(BUILD)/mre_top/placed.def
+mre_top_RESULTS := $(BUILD)/mre_top/results/asap7/mre_top/base
+mre_top_REPORTS := $(BUILD)/mre_top/reports/asap7/mre_top/base
 
 # The slice's own views stand in once its flow has written them. Until
-# then synthesis and layout read provisional ones of the same pins.
-ifeq ($(wildcard $(mre_top_SLICE_VIEWS)/mre_slice.lef),)
-mre_top_MACRO_LIBS += $(mre_top_PROVISIONAL)/mre_slice.lib
-mre_top_MACRO_LEFS += $(mre_top_PROVISIONAL)/mre_slice.lef
-$(BUILD)/mre_top/synth.sum $(BUILD)/mre_top/floorplan.sum: $(mre_top_PROVISIONAL)/mre_slice.lef
+# then synthesis and layout read provisional ones, with the outline and
+# pins of the placed slice. Both lists feed the stamps, so a slice of
+# another size reruns the top from synthesis on.
+ifneq ($(wildcard $(mre_top_SLICE_VIEWS)/mre_slice.lef),)
+mre_top_SLICE_LEF := $(mre_top_SLICE_VIEWS)/mre_slice.lef
+mre_top_SLICE_LIB := $(mre_top_SLICE_VIEWS)/mre_slice_slow.lib
+mre_top_PLACE_FILES += $(wildcard $(mre_top_SLICE_VIEWS)/mre_slice_fast.lib)
+else
+mre_top_SLICE_LEF := $(mre_top_PROVISIONAL)/mre_slice.lef
+mre_top_SLICE_LIB := $(mre_top_PROVISIONAL)/mre_slice.lib
 endif
+mre_top_MACRO_LEFS += $(mre_top_SLICE_LEF)
+mre_top_MACRO_LIBS += $(mre_top_SLICE_LIB)
 
-$(mre_top_PROVISIONAL)/mre_slice.lef $(mre_top_PROVISIONAL)/mre_slice.lib &: scripts/top_slice_abstract.py flow/grid.tcl
-	python3 scripts/top_slice_abstract.py --out $(mre_top_PROVISIONAL)
+$(mre_top_PROVISIONAL)/mre_slice.lef $(mre_top_PROVISIONAL)/mre_slice.lib &: scripts/top_slice_abstract.py \
+    flow/grid.tcl $(mre_top_SLICE_DEF)
+	python3 scripts/top_slice_abstract.py --def $(mre_top_SLICE_DEF) --out $(mre_top_PROVISIONAL)
 
-mre_top_SLICE_LEF = $(firstword $(wildcard $(mre_top_SLICE_VIEWS)/mre_slice.lef) $(mre_top_PROVISIONAL)/mre_slice.lef)
+# The outline and slice origins come from scripts/top_floorplan.py through
+# config.mk, so the floorplan reruns when that script changes as well.
+$(BUILD)/mre_top/outline.sum: FORCE
+	$(call stamp,scripts/top_floorplan.py $(mre_top_SLICE_LEF) flow/grid.tcl,)
 
-.PHONY: mre_top-outline mre_top-bank-row mre_top-route mre_top-sources mre_top-grid-check
+$(mre_top_RESULTS)/2_floorplan.odb: $(BUILD)/mre_top/outline.sum
+
+# Placement hooks rerun placement alone, and the later scripts nothing
+# before their own step.
+mre_top_PLACE_FILES += $(addprefix flow/mre_top/,place_repair.tcl)
+mre_top_LATER_FILES += $(addprefix flow/mre_top/,place_repair.tcl global_route.tcl image.tcl top.mk)
+
+.PHONY: mre_top-outline mre_top-bank-row mre_top-route mre_top-sources mre_top-grid-check mre_top-images
 
 # outline, slice origins and the wires past the bank row
 mre_top-outline: $(mre_top_SLICE_LEF)
@@ -27,10 +48,14 @@ mre_top-outline: $(mre_top_SLICE_LEF)
 mre_top-bank-row: $(mre_top_SLICE_LEF)
 	python3 scripts/top_bank_row_tracks.py --slice-lef $<
 
-# global routing of the placed top, with its overflow at the bank row
+# global routing of the placed top, with its overflow at the bank row and a
+# map of the overflow over the placement
 mre_top-route: $(mre_top_DEF)
 	$(call orfs,mre_top) run RUN_SCRIPT=$(abspath flow/mre_top/global_route.tcl) \
 	  RUN_LOG_NAME_STEM=3_global_route
+	@cat $(mre_top_REPORTS)/3_bank_row.rpt
+	python3 scripts/top_congestion_map.py --def $< --report $(mre_top_REPORTS)/3_congestion.rpt \
+	  --lef $(CELL_LEFS) $(mre_top_MACRO_LEFS) --png $(mre_top_REPORTS)/3_congestion.png
 
 # bump pads as sign-off power sources, in TOML
 mre_top-sources: $(mre_top_DEF)
@@ -39,4 +64,19 @@ mre_top-sources: $(mre_top_DEF)
 # every slice strap continues a top strap in each placement
 mre_top-grid-check: $(mre_top_DEF)
 	python3 scripts/check_grid_alignment.py --top-def $< \
-	  --slice $(firstword $(wildcard $(BUILD)/mre_slice/placed.def) $(mre_top_SLICE_LEF))
+	  --slice $(firstword $(wildcard $(mre_top_SLICE_DEF)) $(mre_top_SLICE_LEF))
+
+# pictures of both placed levels, drawn by OpenROAD from their DEFs
+mre_top-images: doc/images/mre_top_placed.png doc/images/mre_slice_placed.png
+
+doc/images/mre_top_placed.png: $(mre_top_DEF) flow/mre_top/image.tcl
+	@mkdir -p $(@D)
+	IMAGE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(mre_top_MACRO_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/mre_top/image.tcl
+	convert $@ -resize '800x>' -colors 32 $@
+
+doc/images/mre_slice_placed.png: $(mre_top_SLICE_DEF) flow/mre_top/image.tcl
+	@mkdir -p $(@D)
+	IMAGE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(mre_slice_MACRO_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/mre_top/image.tcl
+	convert $@ -resize '800x>' -colors 32 $@

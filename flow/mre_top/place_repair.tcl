@@ -1,0 +1,3 @@
+# setup repair on the global placement, before legalization
+repair_design
+repair_timing -setup
