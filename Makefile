@@ -124,7 +124,7 @@ $(1)-check: $(BUILD)/$(1)/placed.def
 
 # sign-off's early checks
 $(1)-early: $(call placed,$(1))
-	signoff run signoff/$(1).toml --early $$<
+	signoff run signoff/$(1).toml --early $$< -j $$(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(1).early
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -148,3 +148,46 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 
 FORCE:
+
+# checks that every landing runs
+SIGNOFF_THREADS := 8
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants,goals
+
+.PHONY: ci ci-tests ci-function ci-flow ci-checks ci-early slvt-share placed-timing
+ci: ci-tests ci-flow ci-function ci-checks ci-early
+
+ci-tests:
+	python3 -m pytest -q tests
+	$(reset_sim)
+	$(reset_sim) --selftest
+
+ci-function:
+	signoff run signoff/mre_slice.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_THREADS) \
+	  --out $(BUILD)/signoff/mre_slice.function
+	signoff run signoff/mre_top.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_THREADS) \
+	  --out $(BUILD)/signoff/mre_top.function
+
+# The slice goes as far as its hand-off views, the top as far as it now
+# goes. The top is made by a second make, which then finds the views.
+ci-flow:
+	$(MAKE) mre_slice-views
+	$(MAKE) mre_top-route
+
+ci-checks: check check-test mre_top-grid-check slvt-share placed-timing scan-shift
+
+ci-early: early
+
+slvt-share: mre_slice-views $(BUILD)/mre_top/placed.def
+	python3 scripts/slvt_share.py $(BUILD)/mre_top/synth/mre_top.v $(BUILD)/mre_slice/final/mre_slice.v
+
+placed-timing: $(BUILD)/mre_slice/placed.def $(BUILD)/mre_top/placed.def
+	python3 scripts/check_placed_timing.py --level mre_slice --report $(call reports,mre_slice)/3_timing.rpt
+	python3 scripts/check_placed_timing.py --level mre_top --report $(call reports,mre_top)/3_timing.rpt
+
+# every chain of a routed level shifts its pattern, and a broken copy fails
+.PHONY: scan-shift mre_slice-scan-shift
+scan-shift: mre_slice-scan-shift
+
+mre_slice-scan-shift: $(BUILD)/mre_slice/final/mre_slice.def
+	$(scan_shift) mre_slice
+	$(scan_shift) --selftest mre_slice
