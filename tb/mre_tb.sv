@@ -242,6 +242,19 @@ module mre_tb;
   bit [511:0] waiting_hdr [4] = '{default: '0};
   bit [127:0] waiting_desc [4] = '{default: '0};
 
+  // outputs sampled mid-cycle, as the next rising edge sees them
+  bit [3:0] edge_ready = '0;
+  bit [3:0] edge_valid = '0;
+  bit [511:0] edge_hdr [4] = '{default: '0};
+  bit [127:0] edge_desc [4] = '{default: '0};
+  bit edge_ack = 1'b0;
+
+  // inputs for the next cycle
+  logic [3:0] next_valid = '0;
+  logic [1023:0] next_data [4] = '{default: '0};
+  logic [127:0] next_meta [4] = '{default: '0};
+  logic [3:0] next_ready = '0;
+
   // register port master
   bit master_busy = 1'b0;
   bit master_abort = 1'b0;
@@ -301,6 +314,20 @@ module mre_tb;
 
     static function automatic void note(string message);
       $display("note at %0.3f ns: %s", $realtime, message);
+    endfunction
+
+    // Outputs as the last rising edge saw them. A reset clears the outputs at once and holds them
+    // low, so while it is asserted the live values replace the mid-cycle sample.
+    static function automatic bit [3:0] ready_at_edge();
+      return core_rst_n ? edge_ready : hdr_ready;
+    endfunction
+
+    static function automatic bit [3:0] valid_at_edge();
+      return core_rst_n ? edge_valid : cp_valid;
+    endfunction
+
+    static function automatic bit ack_at_edge();
+      return reg_rst_n ? edge_ack : cfg_ack;
     endfunction
 
     static function automatic bit [31:0] random32();
@@ -913,13 +940,13 @@ module mre_tb;
       bit matched;
       int shown;
       int byte_index;
-      tag = cp_desc[k][127:80];
+      tag = edge_desc[k][127:80];
       while (in_flight[k].size() > 0 && in_flight[k][0].meta[47:0] != tag) begin
         retire_front(k);
       end
       if (in_flight[k].size() == 0) begin
         fail($sformatf("slice %0d: copy of no packet in flight or out of order: %s", k,
-                       describe_desc(cp_desc[k])));
+                       describe_desc(edge_desc[k])));
         return;
       end
       packet = in_flight[k][0];
@@ -932,20 +959,20 @@ module mre_tb;
           latency_dropped_nodes.push_back(packet.options[0].lead_dropped);
         end
       end
-      if (!packet.broken && cp_hdr[k] != packet.inner) begin
+      if (!packet.broken && edge_hdr[k] != packet.inner) begin
         byte_index = 0;
-        while (cp_hdr[k][8*byte_index +: 8] == packet.inner[8*byte_index +: 8]) begin
+        while (edge_hdr[k][8*byte_index +: 8] == packet.inner[8*byte_index +: 8]) begin
           byte_index++;
         end
         fail($sformatf("slice %0d: copy %0d of packet %h: cp_hdr byte %0d is %h, expected %h", k,
-                       packet.seen, tag, byte_index, cp_hdr[k][8*byte_index +: 8],
+                       packet.seen, tag, byte_index, edge_hdr[k][8*byte_index +: 8],
                        packet.inner[8*byte_index +: 8]));
         packet.broken = 1'b1;
       end
       matched = 1'b0;
       foreach (packet.options[i]) begin
         if (packet.alive[i]) begin
-          if (packet.seen < packet.options[i].descs.size() && packet.options[i].descs[packet.seen] == cp_desc[k]) begin
+          if (packet.seen < packet.options[i].descs.size() && packet.options[i].descs[packet.seen] == edge_desc[k]) begin
             matched = 1'b1;
           end else begin
             packet.alive[i] = 1'b0;
@@ -961,14 +988,14 @@ module mre_tb;
         end
         if (shown < 0) begin
           fail($sformatf("slice %0d: packet %h made more than %0d copies: %s", k, tag, packet.seen,
-                         describe_desc(cp_desc[k])));
+                         describe_desc(edge_desc[k])));
         end else begin
           fail($sformatf("slice %0d: copy %0d of packet %h: seen %s, expected %s", k, packet.seen, tag,
-                         describe_desc(cp_desc[k]), describe_desc(packet.options[shown].descs[packet.seen])));
+                         describe_desc(edge_desc[k]), describe_desc(packet.options[shown].descs[packet.seen])));
         end
         packet.broken = 1'b1;
       end
-      packet.seen_descs.push_back(cp_desc[k]);
+      packet.seen_descs.push_back(edge_desc[k]);
       packet.seen++;
       copies_total[k]++;
     endfunction
@@ -990,11 +1017,13 @@ module mre_tb;
     static function automatic void drive_source(int k);
       flow_t flow;
       bit [127:0] meta;
-      if (hdr_valid[k] && !hdr_ready[k] && (withdraw_pct == 0 || random_below(100) >= withdraw_pct)) begin
+      bit [3:0] ready;
+      ready = ready_at_edge();
+      if (hdr_valid[k] && !ready[k] && (withdraw_pct == 0 || random_below(100) >= withdraw_pct)) begin
         return;
       end
       if (!source_has_work(k) || random_below(100) >= offer_pct[k]) begin
-        hdr_valid[k] <= 1'b0;
+        next_valid[k] = 1'b0;
         return;
       end
       if (send_queue[k].size() > 0) begin
@@ -1008,9 +1037,9 @@ module mre_tb;
       sequence_number[k]++;
       meta = {random64(), random32(), sequence_number[k]};
       meta[47:40] = 8'(k);
-      hdr_valid[k] <= 1'b1;
-      hdr_data[k] <= build_header(flow);
-      hdr_meta[k] <= meta;
+      next_valid[k] = 1'b1;
+      next_data[k] = build_header(flow);
+      next_meta[k] = meta;
     endfunction
 
     static task automatic reg_access(input bit write, input bit [15:0] address, input bit [31:0] data,
@@ -1265,8 +1294,8 @@ module mre_tb;
       end
       wait_cycles(40);
       retire_all();
-      if (core_rst_n && hdr_ready != 4'b1111) begin
-        fail($sformatf("hdr_ready is %b with every slice idle and no header offered", hdr_ready));
+      if (core_rst_n && ready_at_edge() != 4'b1111) begin
+        fail($sformatf("hdr_ready is %b with every slice idle and no header offered", ready_at_edge()));
       end
     endtask
 
@@ -2054,6 +2083,7 @@ module mre_tb;
       bit [23:0] vni_c;
       bit [23:0] vni_d;
       bit [31:0] value;
+      bit [3:0] valid;
       int polls;
       start_up();
       disp_write(0, 8'h00);
@@ -2102,7 +2132,8 @@ module mre_tb;
         end
         wait_cycles(20);
       end
-      if (cp_valid[0] != 1'b1 || in_flight[0].size() != 1 || in_flight[0][0].seen != 0) begin
+      valid = valid_at_edge();
+      if (valid[0] != 1'b1 || in_flight[0].size() != 1 || in_flight[0][0].seen != 0) begin
         fail("slice 0 no longer holds its packet with the copy link stopped");
       end
       ready_pct[0] = 100;
@@ -2261,7 +2292,7 @@ module mre_tb;
       do begin
         @(posedge core_clk);
         edges++;
-      end while (hdr_ready != 4'b1111 && edges < 20);
+      end while (ready_at_edge() != 4'b1111 && edges < 20);
       note($sformatf("hdr_ready high %0d edges after core reset release", edges));
       if (edges > 5) begin
         fail($sformatf("hdr_ready rose %0d edges after core reset release", edges));
@@ -2363,7 +2394,7 @@ module mre_tb;
         begin
           repeat (40) begin
             @(posedge reg_clk);
-            if (cfg_ack) begin
+            if (ack_at_edge()) begin
               fail("cfg_ack for an access requested while the core is in reset");
             end
           end
@@ -2509,24 +2540,28 @@ module mre_tb;
 
   // core_clk side: checks at each edge, then the inputs for the next cycle
   always @(posedge core_clk) begin
+    bit [3:0] ready;
+    bit [3:0] valid;
     cycle++;
     if (judging) begin
+      ready = bench::ready_at_edge();
+      valid = bench::valid_at_edge();
       for (int k = 0; k < 4; k++) begin
-        if (!core_rst_n && hdr_ready[k]) begin
+        if (!core_rst_n && ready[k]) begin
           bench::fail($sformatf("slice %0d: hdr_ready high at a core_clk edge in core reset", k));
         end
-        if (!core_rst_n && cp_valid[k]) begin
+        if (!core_rst_n && valid[k]) begin
           bench::fail($sformatf("slice %0d: cp_valid high at a core_clk edge in core reset", k));
         end
       end
       for (int k = 0; k < 4; k++) begin
-        if (cp_valid[k] && cp_ready[k]) begin
+        if (valid[k] && cp_ready[k]) begin
           bench::check_copy(k);
         end
         copy_history[k][cycle % 512] = copies_total[k];
       end
       for (int k = 0; k < 4; k++) begin
-        if (hdr_valid[k] && hdr_ready[k]) begin
+        if (hdr_valid[k] && ready[k]) begin
           bench::accept_header(k);
         end
       end
@@ -2534,34 +2569,61 @@ module mre_tb;
         window_left--;
         window_cycles++;
         for (int k = 0; k < 4; k++) begin
-          window_accepts[k] += hdr_valid[k] && hdr_ready[k];
-          window_copies[k] += cp_valid[k] && cp_ready[k];
+          window_accepts[k] += hdr_valid[k] && ready[k];
+          window_copies[k] += valid[k] && cp_ready[k];
         end
       end
 
       // an offered copy stays unchanged until it transfers, unless a core reset withdraws it
       for (int k = 0; k < 4; k++) begin
         if (copy_waiting[k] && core_rst_n) begin
-          if (!cp_valid[k]) begin
+          if (!valid[k]) begin
             bench::fail($sformatf("slice %0d: cp_valid fell without a transfer", k));
-          end else if (cp_hdr[k] != waiting_hdr[k] || cp_desc[k] != waiting_desc[k]) begin
+          end else if (edge_hdr[k] != waiting_hdr[k] || edge_desc[k] != waiting_desc[k]) begin
             bench::fail($sformatf("slice %0d: offered copy changed before it transferred", k));
           end
         end
-        copy_waiting[k] = cp_valid[k] && !cp_ready[k] && core_rst_n;
-        waiting_hdr[k] = cp_hdr[k];
-        waiting_desc[k] = cp_desc[k];
+        copy_waiting[k] = valid[k] && !cp_ready[k] && core_rst_n;
+        waiting_hdr[k] = edge_hdr[k];
+        waiting_desc[k] = edge_desc[k];
       end
       for (int k = 0; k < 4; k++) begin
         bench::drive_source(k);
-        cp_ready[k] <= bench::random_below(100) < ready_pct[k];
+        next_ready[k] = bench::random_below(100) < ready_pct[k];
       end
     end
   end
 
-  // register port master
+  // In the routed netlist the flops see core_clk through a clock tree, which the simulator may
+  // evaluate after the bench in the same time step. The bench therefore samples the outputs at
+  // the falling edge and changes the inputs a tenth of a period after the rising edge.
+  always @(negedge core_clk) begin
+    edge_ready = hdr_ready;
+    edge_valid = cp_valid;
+    for (int k = 0; k < 4; k++) begin
+      edge_hdr[k] = cp_hdr[k];
+      edge_desc[k] = cp_desc[k];
+    end
+  end
+
+  always @(posedge core_clk) begin
+    #(core_period_ns * 0.1);
+    hdr_valid = next_valid;
+    cp_ready = next_ready;
+    for (int k = 0; k < 4; k++) begin
+      hdr_data[k] = next_data[k];
+      hdr_meta[k] = next_meta[k];
+    end
+  end
+
+  // Register port master. It keeps its books at the rising edges of reg_clk but moves cfg_req in
+  // the low phase, where it also reads cfg_ack, so no edge sees a value that changed in its own
+  // time step. The quick master reads and drops 1 ns after the edge instead. A register reset that
+  // asserts in the low phase after cfg_ack was read reaches the master one edge late.
   initial begin
     int waited;
+    bit acknowledged;
+    bit [31:0] read_data;
     forever begin
       wait (access_requested);
       access_read_data = '0;
@@ -2569,40 +2631,62 @@ module mre_tb;
       @(posedge reg_clk);
       if (!master_abort) begin
         master_busy = 1'b1;
-        cfg_req <= 1'b1;
-        cfg_write <= access_is_write;
-        cfg_addr <= access_address;
-        cfg_wdata <= access_data;
         request_time = $realtime;
+        @(negedge reg_clk);
+        if (!master_abort) begin
+          cfg_req = 1'b1;
+          cfg_write = access_is_write;
+          cfg_addr = access_address;
+          cfg_wdata = access_data;
+        end
         waited = 0;
         do begin
+          if (!quick_master) begin
+            if (waited > 0) begin
+              @(negedge reg_clk);
+            end
+            acknowledged = cfg_ack;
+            read_data = cfg_rdata;
+            if (acknowledged && !master_abort && waited < 500) begin
+              cfg_req = 1'b0;
+            end
+          end
           @(posedge reg_clk);
           if (waited == 0) begin
             request_cycle = cycle;
           end
           if (quick_master) begin
             #(1.0);
+            acknowledged = cfg_ack;
+            read_data = cfg_rdata;
           end
           waited++;
-        end while (!master_abort && !cfg_ack && waited <= 500);
+        end while (!master_abort && !acknowledged && waited <= 500);
         if (waited > 500) begin
           bench::fail($sformatf("register port: no cfg_ack for the %s of address %h",
                                 access_is_write ? "write" : "read", access_address));
-          cfg_req <= 1'b0;
+          cfg_req = 1'b0;
           master_busy = 1'b0;
         end else if (!master_abort) begin
-          access_read_data = cfg_rdata;
+          access_read_data = read_data;
           ack_time = $realtime;
           ->ack_seen;
-          cfg_req <= 1'b0;
+          if (quick_master) begin
+            cfg_req = 1'b0;
+          end
           waited = 0;
           do begin
+            if (!quick_master) begin
+              @(negedge reg_clk);
+              acknowledged = cfg_ack;
+            end
             @(posedge reg_clk);
             if (quick_master) begin
               #(1.0);
+              acknowledged = cfg_ack;
             end
             waited++;
-          end while (!master_abort && cfg_ack && waited <= 500);
+          end while (!master_abort && acknowledged && waited <= 500);
           if (waited > 500) begin
             bench::fail($sformatf("register port: cfg_ack stays high after the access to %h", access_address));
             master_busy = 1'b0;
@@ -2619,20 +2703,23 @@ module mre_tb;
   // register port checks
   always @(posedge reg_clk) begin
     if (reg_judging) begin
-      if (!reg_rst_n && cfg_ack) begin
+      if (!reg_rst_n && bench::ack_at_edge()) begin
         bench::fail("cfg_ack high at a reg_clk edge in register reset");
-      end else if (cfg_ack && !master_busy) begin
+      end else if (bench::ack_at_edge() && !master_busy) begin
         bench::fail("cfg_ack high with no access outstanding");
       end
     end
+
+    // the master moves cfg_req only between edges, so this is the value that the edge samples
+    request_low_before = !cfg_req;
   end
 
-  // checked mid-cycle, where cfg_req is the value that the next edge samples
+  // checked mid-cycle, after the edge that request_low_before describes
   always @(negedge reg_clk) begin
     if (reg_judging && reg_rst_n && cfg_ack && request_low_before) begin
       bench::fail("cfg_ack still high after an edge that saw cfg_req low");
     end
-    request_low_before = !cfg_req;
+    edge_ack = cfg_ack;
   end
 
   // table writes
