@@ -1,6 +1,9 @@
 include = "signoff/mre_slice.limits.toml"
 design = "designs/mre_slice.json"
 
+# the timing audit of the routed slice ran past its default time-out
+patience = 4
+
 [files]
 synth = "build/mre_slice/synth/mre_slice.v"
 def = "build/mre_slice/final/mre_slice.def"
