@@ -12,25 +12,35 @@ hardened once and placed four times, with 40 SRAM macros in all.
 
 ![The top level after placement: four slices along the south edge, the eight banks in the north band](doc/images/mre_top_placed.png)
 
-The design is **not signed off**. The slice has been routed and most of its
-sign-off checks pass; the top has been placed but not routed. What is open is
-listed below and, with its figure, in `signoff/pending`.
+The design is **not signed off**. The slice is routed, and its first whole
+sign-off run passed lvs, drc, equiv, rtl, routing, slack, electrical, bench,
+coverage and mutants. The top is placed with setup met but still overflows by
+23 tracks at the bank row in global routing, so it has no routed database
+yet. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slice, func | met at SS with 5% OCV | +5.7 ps at SS, routed | slice sign-off, `runs/slice-first-route.rst` |
-| Hold, slice, func | met at SS and FF | +1.7 ps at FF, routed | slice sign-off, `runs/slice-first-route.rst` |
-| Setup, top, func | met at SS with 5% OCV | +8.3 ps at SS, placed with ideal clocks | top placement, `runs/top-first-placement.rst` |
-| Setup and hold, shift mode, both levels | met | not yet timed after routing | |
+| Setup and hold, slice | met at SS with OCV, hold also at FF, every mode | setup +5.7 ps (SS), hold +1.7 ps (FF), func and shift, routed | Slice, first routed layout |
+| Setup, top | met at SS with OCV | +8.3 ps at SS, placed, ideal clocks | Top, first placement |
+| Hold, top, and the shift mode at the top | met | not timed yet (no clock tree) | |
 | Static IR drop | 3% at 1.25 times peak (2.0% top and 0.4% slice at 1x) | not run | |
-| SLVT share | at most 32% of cells | slice 3.3% routed, top 12.6% placed | `scripts/slvt_share.py`, placement reports |
-| Partition grid | continuous with the top's straps in every placement | 130 straps a placement, all continuous | `scripts/check_grid_alignment.py` on the placed top |
-| Copy rate, workload | at least 99% | 100% | bench run `workload` |
-| Table reads, workload | at least 99% | 100% | bench run `workload` |
-| First copy, no contention | at most 24 cycles | 20 cycles | bench run `latency` |
-| Start interval x contexts | at most 24 cycles | 1.102 x 20 = 22.0 | bench run `one_copy` |
+| SLVT share | at most 32% of cells | slice 3.3% (routed), top 12.6% (placed), whole design about 4.7% | placement and route reports |
+| Partition grid | continuous with the top's straps in every placement | every M5 and M6 strap continued in all four placements | `scripts/check_grid_alignment.py` on the placed top |
+| Copy rate, workload | at least 99% | 100% | Testbench, coverage and mutants |
+| Table reads, workload | at least 99% | 100% | Testbench, coverage and mutants |
+| First copy, no contention | at most 24 cycles | 20 cycles, plus 1 for each wholly dropped node | Testbench, coverage and mutants |
+| Start interval x contexts | at most 24 cycles | 1.102 x 20 = 22.0 | Testbench, coverage and mutants |
+
+Runs are recorded in `runs/` under the titles given here. Figures that rest on
+the kit's typical-only SRAM views or on the generated two-port memory view
+are estimates.
+
+The plan sized the design at about 280,000 cells. With `CONTEXTS` at 20, the
+most allowed, the design as placed and routed comes to about 215,000 cells
+(four slices of 45,265 and the top's 34,125), because a context entry needed
+about 260 bits rather than the 500 that the plan assumed.
 
 ## Layout of the repository
 
