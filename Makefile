@@ -154,7 +154,14 @@ SIGNOFF_THREADS := 8
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants,goals
 
 .PHONY: ci ci-tests ci-function ci-flow ci-checks ci-early slvt-share placed-timing
-ci: ci-tests ci-flow ci-function ci-checks ci-early
+# Each part is a make of its own, so that the parts after the slice's flow
+# find its views when the top's file lists are read.
+ci:
+	$(MAKE) ci-tests
+	$(MAKE) ci-flow
+	$(MAKE) ci-function
+	$(MAKE) ci-checks
+	$(MAKE) ci-early
 
 ci-tests:
 	python3 -m pytest -q tests
