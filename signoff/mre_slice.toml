@@ -80,3 +80,86 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "core_rst_n reaches only the two asynchronous-reset flops of u_reset_sync"
+
+# fed only where the top's M7 straps land on the M6 pins, which scripts/slice_feed_points.py finds at the same slice coordinates in all four placements
+[power]
+sources.VDD = [
+  ["M6", 8.100, 6.297], ["M6", 18.900, 6.297], ["M6", 29.700, 6.297], ["M6", 40.500, 6.297], ["M6", 51.300, 6.297], ["M6", 62.100, 6.297], ["M6", 72.900, 6.297], ["M6", 83.700, 6.297], ["M6", 94.500, 6.297], ["M6", 105.300, 6.297], ["M6", 116.100, 6.297], ["M6", 126.900, 6.297], ["M6", 137.700, 6.297],
+  ["M6", 8.100, 11.697], ["M6", 18.900, 11.697], ["M6", 29.700, 11.697], ["M6", 40.500, 11.697], ["M6", 51.300, 11.697], ["M6", 62.100, 11.697], ["M6", 72.900, 11.697], ["M6", 83.700, 11.697], ["M6", 94.500, 11.697], ["M6", 105.300, 11.697], ["M6", 116.100, 11.697], ["M6", 126.900, 11.697], ["M6", 137.700, 11.697],
+  ["M6", 8.100, 17.097], ["M6", 18.900, 17.097], ["M6", 29.700, 17.097], ["M6", 40.500, 17.097], ["M6", 51.300, 17.097], ["M6", 62.100, 17.097], ["M6", 72.900, 17.097], ["M6", 83.700, 17.097], ["M6", 94.500, 17.097], ["M6", 105.300, 17.097], ["M6", 116.100, 17.097], ["M6", 126.900, 17.097], ["M6", 137.700, 17.097],
+  ["M6", 8.100, 22.497], ["M6", 18.900, 22.497], ["M6", 29.700, 22.497], ["M6", 40.500, 22.497], ["M6", 51.300, 22.497], ["M6", 62.100, 22.497], ["M6", 72.900, 22.497], ["M6", 83.700, 22.497], ["M6", 94.500, 22.497], ["M6", 105.300, 22.497], ["M6", 116.100, 22.497], ["M6", 126.900, 22.497], ["M6", 137.700, 22.497],
+  ["M6", 8.100, 27.897], ["M6", 18.900, 27.897], ["M6", 29.700, 27.897], ["M6", 40.500, 27.897], ["M6", 51.300, 27.897], ["M6", 62.100, 27.897], ["M6", 72.900, 27.897], ["M6", 83.700, 27.897], ["M6", 94.500, 27.897], ["M6", 105.300, 27.897], ["M6", 116.100, 27.897], ["M6", 126.900, 27.897], ["M6", 137.700, 27.897],
+  ["M6", 8.100, 33.297], ["M6", 18.900, 33.297], ["M6", 29.700, 33.297], ["M6", 40.500, 33.297], ["M6", 51.300, 33.297], ["M6", 62.100, 33.297], ["M6", 72.900, 33.297], ["M6", 83.700, 33.297], ["M6", 94.500, 33.297], ["M6", 105.300, 33.297], ["M6", 116.100, 33.297], ["M6", 126.900, 33.297], ["M6", 137.700, 33.297],
+  ["M6", 8.100, 38.697], ["M6", 18.900, 38.697], ["M6", 29.700, 38.697], ["M6", 40.500, 38.697], ["M6", 51.300, 38.697], ["M6", 62.100, 38.697], ["M6", 72.900, 38.697], ["M6", 83.700, 38.697], ["M6", 94.500, 38.697], ["M6", 105.300, 38.697], ["M6", 116.100, 38.697], ["M6", 126.900, 38.697], ["M6", 137.700, 38.697],
+  ["M6", 8.100, 44.097], ["M6", 18.900, 44.097], ["M6", 29.700, 44.097], ["M6", 40.500, 44.097], ["M6", 51.300, 44.097], ["M6", 62.100, 44.097], ["M6", 72.900, 44.097], ["M6", 83.700, 44.097], ["M6", 94.500, 44.097], ["M6", 105.300, 44.097], ["M6", 116.100, 44.097], ["M6", 126.900, 44.097], ["M6", 137.700, 44.097],
+  ["M6", 8.100, 49.497], ["M6", 18.900, 49.497], ["M6", 29.700, 49.497], ["M6", 40.500, 49.497], ["M6", 51.300, 49.497], ["M6", 62.100, 49.497], ["M6", 72.900, 49.497], ["M6", 83.700, 49.497], ["M6", 94.500, 49.497], ["M6", 105.300, 49.497], ["M6", 116.100, 49.497], ["M6", 126.900, 49.497], ["M6", 137.700, 49.497],
+  ["M6", 8.100, 54.897], ["M6", 18.900, 54.897], ["M6", 29.700, 54.897], ["M6", 40.500, 54.897], ["M6", 51.300, 54.897], ["M6", 62.100, 54.897], ["M6", 72.900, 54.897], ["M6", 83.700, 54.897], ["M6", 94.500, 54.897], ["M6", 105.300, 54.897], ["M6", 116.100, 54.897], ["M6", 126.900, 54.897], ["M6", 137.700, 54.897],
+  ["M6", 8.100, 60.297], ["M6", 18.900, 60.297], ["M6", 29.700, 60.297], ["M6", 40.500, 60.297], ["M6", 51.300, 60.297], ["M6", 62.100, 60.297], ["M6", 72.900, 60.297], ["M6", 83.700, 60.297], ["M6", 94.500, 60.297], ["M6", 105.300, 60.297], ["M6", 116.100, 60.297], ["M6", 126.900, 60.297], ["M6", 137.700, 60.297],
+  ["M6", 8.100, 65.697], ["M6", 18.900, 65.697], ["M6", 29.700, 65.697], ["M6", 40.500, 65.697], ["M6", 51.300, 65.697], ["M6", 62.100, 65.697], ["M6", 72.900, 65.697], ["M6", 83.700, 65.697], ["M6", 94.500, 65.697], ["M6", 105.300, 65.697], ["M6", 116.100, 65.697], ["M6", 126.900, 65.697], ["M6", 137.700, 65.697],
+  ["M6", 8.100, 71.097], ["M6", 18.900, 71.097], ["M6", 29.700, 71.097], ["M6", 40.500, 71.097], ["M6", 51.300, 71.097], ["M6", 62.100, 71.097], ["M6", 72.900, 71.097], ["M6", 83.700, 71.097], ["M6", 94.500, 71.097], ["M6", 105.300, 71.097], ["M6", 116.100, 71.097], ["M6", 126.900, 71.097], ["M6", 137.700, 71.097],
+  ["M6", 8.100, 76.497], ["M6", 18.900, 76.497], ["M6", 29.700, 76.497], ["M6", 40.500, 76.497], ["M6", 51.300, 76.497], ["M6", 62.100, 76.497], ["M6", 72.900, 76.497], ["M6", 83.700, 76.497], ["M6", 94.500, 76.497], ["M6", 105.300, 76.497], ["M6", 116.100, 76.497], ["M6", 126.900, 76.497], ["M6", 137.700, 76.497],
+  ["M6", 8.100, 81.897], ["M6", 18.900, 81.897], ["M6", 29.700, 81.897], ["M6", 40.500, 81.897], ["M6", 51.300, 81.897], ["M6", 62.100, 81.897], ["M6", 72.900, 81.897], ["M6", 83.700, 81.897], ["M6", 94.500, 81.897], ["M6", 105.300, 81.897], ["M6", 116.100, 81.897], ["M6", 126.900, 81.897], ["M6", 137.700, 81.897],
+  ["M6", 8.100, 87.297], ["M6", 18.900, 87.297], ["M6", 29.700, 87.297], ["M6", 40.500, 87.297], ["M6", 51.300, 87.297], ["M6", 62.100, 87.297], ["M6", 72.900, 87.297], ["M6", 83.700, 87.297], ["M6", 94.500, 87.297], ["M6", 105.300, 87.297], ["M6", 116.100, 87.297], ["M6", 126.900, 87.297], ["M6", 137.700, 87.297],
+  ["M6", 8.100, 92.697], ["M6", 18.900, 92.697], ["M6", 29.700, 92.697], ["M6", 40.500, 92.697], ["M6", 51.300, 92.697], ["M6", 62.100, 92.697], ["M6", 72.900, 92.697], ["M6", 83.700, 92.697], ["M6", 94.500, 92.697], ["M6", 105.300, 92.697], ["M6", 116.100, 92.697], ["M6", 126.900, 92.697], ["M6", 137.700, 92.697],
+  ["M6", 8.100, 98.097], ["M6", 18.900, 98.097], ["M6", 29.700, 98.097], ["M6", 40.500, 98.097], ["M6", 51.300, 98.097], ["M6", 62.100, 98.097], ["M6", 72.900, 98.097], ["M6", 83.700, 98.097], ["M6", 94.500, 98.097], ["M6", 105.300, 98.097], ["M6", 116.100, 98.097], ["M6", 126.900, 98.097], ["M6", 137.700, 98.097],
+  ["M6", 8.100, 103.497], ["M6", 18.900, 103.497], ["M6", 29.700, 103.497], ["M6", 40.500, 103.497], ["M6", 51.300, 103.497], ["M6", 62.100, 103.497], ["M6", 72.900, 103.497], ["M6", 83.700, 103.497], ["M6", 94.500, 103.497], ["M6", 105.300, 103.497], ["M6", 116.100, 103.497], ["M6", 126.900, 103.497], ["M6", 137.700, 103.497],
+  ["M6", 8.100, 108.897], ["M6", 18.900, 108.897], ["M6", 29.700, 108.897], ["M6", 40.500, 108.897], ["M6", 51.300, 108.897], ["M6", 62.100, 108.897], ["M6", 72.900, 108.897], ["M6", 83.700, 108.897], ["M6", 94.500, 108.897], ["M6", 105.300, 108.897], ["M6", 116.100, 108.897], ["M6", 126.900, 108.897], ["M6", 137.700, 108.897],
+  ["M6", 8.100, 114.297], ["M6", 18.900, 114.297], ["M6", 29.700, 114.297], ["M6", 40.500, 114.297], ["M6", 51.300, 114.297], ["M6", 62.100, 114.297], ["M6", 72.900, 114.297], ["M6", 83.700, 114.297], ["M6", 94.500, 114.297], ["M6", 105.300, 114.297], ["M6", 116.100, 114.297], ["M6", 126.900, 114.297], ["M6", 137.700, 114.297],
+  ["M6", 8.100, 119.697], ["M6", 18.900, 119.697], ["M6", 29.700, 119.697], ["M6", 40.500, 119.697], ["M6", 51.300, 119.697], ["M6", 62.100, 119.697], ["M6", 72.900, 119.697], ["M6", 83.700, 119.697], ["M6", 94.500, 119.697], ["M6", 105.300, 119.697], ["M6", 116.100, 119.697], ["M6", 126.900, 119.697], ["M6", 137.700, 119.697],
+  ["M6", 8.100, 125.097], ["M6", 18.900, 125.097], ["M6", 29.700, 125.097], ["M6", 40.500, 125.097], ["M6", 51.300, 125.097], ["M6", 62.100, 125.097], ["M6", 72.900, 125.097], ["M6", 83.700, 125.097], ["M6", 94.500, 125.097], ["M6", 105.300, 125.097], ["M6", 116.100, 125.097], ["M6", 126.900, 125.097], ["M6", 137.700, 125.097],
+  ["M6", 8.100, 130.497], ["M6", 18.900, 130.497], ["M6", 29.700, 130.497], ["M6", 40.500, 130.497], ["M6", 51.300, 130.497], ["M6", 62.100, 130.497], ["M6", 72.900, 130.497], ["M6", 83.700, 130.497], ["M6", 94.500, 130.497], ["M6", 105.300, 130.497], ["M6", 116.100, 130.497], ["M6", 126.900, 130.497], ["M6", 137.700, 130.497],
+  ["M6", 8.100, 135.897], ["M6", 18.900, 135.897], ["M6", 29.700, 135.897], ["M6", 40.500, 135.897], ["M6", 51.300, 135.897], ["M6", 62.100, 135.897], ["M6", 72.900, 135.897], ["M6", 83.700, 135.897], ["M6", 94.500, 135.897], ["M6", 105.300, 135.897], ["M6", 116.100, 135.897], ["M6", 126.900, 135.897], ["M6", 137.700, 135.897],
+  ["M6", 8.100, 141.297], ["M6", 18.900, 141.297], ["M6", 29.700, 141.297], ["M6", 40.500, 141.297], ["M6", 51.300, 141.297], ["M6", 62.100, 141.297], ["M6", 72.900, 141.297], ["M6", 83.700, 141.297], ["M6", 94.500, 141.297], ["M6", 105.300, 141.297], ["M6", 116.100, 141.297], ["M6", 126.900, 141.297], ["M6", 137.700, 141.297],
+  ["M6", 8.100, 146.697], ["M6", 18.900, 146.697], ["M6", 29.700, 146.697], ["M6", 40.500, 146.697], ["M6", 51.300, 146.697], ["M6", 62.100, 146.697], ["M6", 72.900, 146.697], ["M6", 83.700, 146.697], ["M6", 94.500, 146.697], ["M6", 105.300, 146.697], ["M6", 116.100, 146.697], ["M6", 126.900, 146.697], ["M6", 137.700, 146.697],
+  ["M6", 8.100, 152.097], ["M6", 18.900, 152.097], ["M6", 29.700, 152.097], ["M6", 40.500, 152.097], ["M6", 51.300, 152.097], ["M6", 62.100, 152.097], ["M6", 72.900, 152.097], ["M6", 83.700, 152.097], ["M6", 94.500, 152.097], ["M6", 105.300, 152.097], ["M6", 116.100, 152.097], ["M6", 126.900, 152.097], ["M6", 137.700, 152.097],
+  ["M6", 8.100, 157.497], ["M6", 18.900, 157.497], ["M6", 29.700, 157.497], ["M6", 40.500, 157.497], ["M6", 51.300, 157.497], ["M6", 62.100, 157.497], ["M6", 72.900, 157.497], ["M6", 83.700, 157.497], ["M6", 94.500, 157.497], ["M6", 105.300, 157.497], ["M6", 116.100, 157.497], ["M6", 126.900, 157.497], ["M6", 137.700, 157.497],
+  ["M6", 8.100, 162.897], ["M6", 18.900, 162.897], ["M6", 29.700, 162.897], ["M6", 40.500, 162.897], ["M6", 51.300, 162.897], ["M6", 62.100, 162.897], ["M6", 72.900, 162.897], ["M6", 83.700, 162.897], ["M6", 94.500, 162.897], ["M6", 105.300, 162.897], ["M6", 116.100, 162.897], ["M6", 126.900, 162.897], ["M6", 137.700, 162.897],
+  ["M6", 8.100, 168.297], ["M6", 18.900, 168.297], ["M6", 29.700, 168.297], ["M6", 40.500, 168.297], ["M6", 51.300, 168.297], ["M6", 62.100, 168.297], ["M6", 72.900, 168.297], ["M6", 83.700, 168.297], ["M6", 94.500, 168.297], ["M6", 105.300, 168.297], ["M6", 116.100, 168.297], ["M6", 126.900, 168.297], ["M6", 137.700, 168.297],
+  ["M6", 8.100, 173.697], ["M6", 18.900, 173.697], ["M6", 29.700, 173.697], ["M6", 40.500, 173.697], ["M6", 51.300, 173.697], ["M6", 62.100, 173.697], ["M6", 72.900, 173.697], ["M6", 83.700, 173.697], ["M6", 94.500, 173.697], ["M6", 105.300, 173.697], ["M6", 116.100, 173.697], ["M6", 126.900, 173.697], ["M6", 137.700, 173.697],
+  ["M6", 8.100, 179.097], ["M6", 18.900, 179.097], ["M6", 29.700, 179.097], ["M6", 40.500, 179.097], ["M6", 51.300, 179.097], ["M6", 62.100, 179.097], ["M6", 72.900, 179.097], ["M6", 83.700, 179.097], ["M6", 94.500, 179.097], ["M6", 105.300, 179.097], ["M6", 116.100, 179.097], ["M6", 126.900, 179.097], ["M6", 137.700, 179.097],
+  ["M6", 8.100, 184.497], ["M6", 18.900, 184.497], ["M6", 29.700, 184.497], ["M6", 40.500, 184.497], ["M6", 51.300, 184.497], ["M6", 62.100, 184.497], ["M6", 72.900, 184.497], ["M6", 83.700, 184.497], ["M6", 94.500, 184.497], ["M6", 105.300, 184.497], ["M6", 116.100, 184.497], ["M6", 126.900, 184.497], ["M6", 137.700, 184.497],
+  ["M6", 8.100, 189.897], ["M6", 18.900, 189.897], ["M6", 29.700, 189.897], ["M6", 40.500, 189.897], ["M6", 51.300, 189.897], ["M6", 62.100, 189.897], ["M6", 72.900, 189.897], ["M6", 83.700, 189.897], ["M6", 94.500, 189.897], ["M6", 105.300, 189.897], ["M6", 116.100, 189.897], ["M6", 126.900, 189.897], ["M6", 137.700, 189.897],
+  ["M6", 8.100, 195.297], ["M6", 18.900, 195.297], ["M6", 29.700, 195.297], ["M6", 40.500, 195.297], ["M6", 51.300, 195.297], ["M6", 62.100, 195.297], ["M6", 72.900, 195.297], ["M6", 83.700, 195.297], ["M6", 94.500, 195.297], ["M6", 105.300, 195.297], ["M6", 116.100, 195.297], ["M6", 126.900, 195.297], ["M6", 137.700, 195.297],
+  ["M6", 8.100, 200.697], ["M6", 18.900, 200.697], ["M6", 29.700, 200.697], ["M6", 40.500, 200.697], ["M6", 51.300, 200.697], ["M6", 62.100, 200.697], ["M6", 72.900, 200.697], ["M6", 83.700, 200.697], ["M6", 94.500, 200.697], ["M6", 105.300, 200.697], ["M6", 116.100, 200.697], ["M6", 126.900, 200.697], ["M6", 137.700, 200.697],
+  ["M6", 8.100, 206.097], ["M6", 18.900, 206.097], ["M6", 29.700, 206.097], ["M6", 40.500, 206.097], ["M6", 51.300, 206.097], ["M6", 62.100, 206.097], ["M6", 72.900, 206.097], ["M6", 83.700, 206.097], ["M6", 94.500, 206.097], ["M6", 105.300, 206.097], ["M6", 116.100, 206.097], ["M6", 126.900, 206.097], ["M6", 137.700, 206.097],
+]
+sources.VSS = [
+  ["M6", 2.700, 5.913], ["M6", 13.500, 5.913], ["M6", 24.300, 5.913], ["M6", 35.100, 5.913], ["M6", 45.900, 5.913], ["M6", 56.700, 5.913], ["M6", 67.500, 5.913], ["M6", 78.300, 5.913], ["M6", 89.100, 5.913], ["M6", 99.900, 5.913], ["M6", 110.700, 5.913], ["M6", 121.500, 5.913], ["M6", 132.300, 5.913], ["M6", 143.100, 5.913],
+  ["M6", 2.700, 11.313], ["M6", 13.500, 11.313], ["M6", 24.300, 11.313], ["M6", 35.100, 11.313], ["M6", 45.900, 11.313], ["M6", 56.700, 11.313], ["M6", 67.500, 11.313], ["M6", 78.300, 11.313], ["M6", 89.100, 11.313], ["M6", 99.900, 11.313], ["M6", 110.700, 11.313], ["M6", 121.500, 11.313], ["M6", 132.300, 11.313], ["M6", 143.100, 11.313],
+  ["M6", 2.700, 16.713], ["M6", 13.500, 16.713], ["M6", 24.300, 16.713], ["M6", 35.100, 16.713], ["M6", 45.900, 16.713], ["M6", 56.700, 16.713], ["M6", 67.500, 16.713], ["M6", 78.300, 16.713], ["M6", 89.100, 16.713], ["M6", 99.900, 16.713], ["M6", 110.700, 16.713], ["M6", 121.500, 16.713], ["M6", 132.300, 16.713], ["M6", 143.100, 16.713],
+  ["M6", 2.700, 22.113], ["M6", 13.500, 22.113], ["M6", 24.300, 22.113], ["M6", 35.100, 22.113], ["M6", 45.900, 22.113], ["M6", 56.700, 22.113], ["M6", 67.500, 22.113], ["M6", 78.300, 22.113], ["M6", 89.100, 22.113], ["M6", 99.900, 22.113], ["M6", 110.700, 22.113], ["M6", 121.500, 22.113], ["M6", 132.300, 22.113], ["M6", 143.100, 22.113],
+  ["M6", 2.700, 27.513], ["M6", 13.500, 27.513], ["M6", 24.300, 27.513], ["M6", 35.100, 27.513], ["M6", 45.900, 27.513], ["M6", 56.700, 27.513], ["M6", 67.500, 27.513], ["M6", 78.300, 27.513], ["M6", 89.100, 27.513], ["M6", 99.900, 27.513], ["M6", 110.700, 27.513], ["M6", 121.500, 27.513], ["M6", 132.300, 27.513], ["M6", 143.100, 27.513],
+  ["M6", 2.700, 32.913], ["M6", 13.500, 32.913], ["M6", 24.300, 32.913], ["M6", 35.100, 32.913], ["M6", 45.900, 32.913], ["M6", 56.700, 32.913], ["M6", 67.500, 32.913], ["M6", 78.300, 32.913], ["M6", 89.100, 32.913], ["M6", 99.900, 32.913], ["M6", 110.700, 32.913], ["M6", 121.500, 32.913], ["M6", 132.300, 32.913], ["M6", 143.100, 32.913],
+  ["M6", 2.700, 38.313], ["M6", 13.500, 38.313], ["M6", 24.300, 38.313], ["M6", 35.100, 38.313], ["M6", 45.900, 38.313], ["M6", 56.700, 38.313], ["M6", 67.500, 38.313], ["M6", 78.300, 38.313], ["M6", 89.100, 38.313], ["M6", 99.900, 38.313], ["M6", 110.700, 38.313], ["M6", 121.500, 38.313], ["M6", 132.300, 38.313], ["M6", 143.100, 38.313],
+  ["M6", 2.700, 43.713], ["M6", 13.500, 43.713], ["M6", 24.300, 43.713], ["M6", 35.100, 43.713], ["M6", 45.900, 43.713], ["M6", 56.700, 43.713], ["M6", 67.500, 43.713], ["M6", 78.300, 43.713], ["M6", 89.100, 43.713], ["M6", 99.900, 43.713], ["M6", 110.700, 43.713], ["M6", 121.500, 43.713], ["M6", 132.300, 43.713], ["M6", 143.100, 43.713],
+  ["M6", 2.700, 49.113], ["M6", 13.500, 49.113], ["M6", 24.300, 49.113], ["M6", 35.100, 49.113], ["M6", 45.900, 49.113], ["M6", 56.700, 49.113], ["M6", 67.500, 49.113], ["M6", 78.300, 49.113], ["M6", 89.100, 49.113], ["M6", 99.900, 49.113], ["M6", 110.700, 49.113], ["M6", 121.500, 49.113], ["M6", 132.300, 49.113], ["M6", 143.100, 49.113],
+  ["M6", 2.700, 54.513], ["M6", 13.500, 54.513], ["M6", 24.300, 54.513], ["M6", 35.100, 54.513], ["M6", 45.900, 54.513], ["M6", 56.700, 54.513], ["M6", 67.500, 54.513], ["M6", 78.300, 54.513], ["M6", 89.100, 54.513], ["M6", 99.900, 54.513], ["M6", 110.700, 54.513], ["M6", 121.500, 54.513], ["M6", 132.300, 54.513], ["M6", 143.100, 54.513],
+  ["M6", 2.700, 59.913], ["M6", 13.500, 59.913], ["M6", 24.300, 59.913], ["M6", 35.100, 59.913], ["M6", 45.900, 59.913], ["M6", 56.700, 59.913], ["M6", 67.500, 59.913], ["M6", 78.300, 59.913], ["M6", 89.100, 59.913], ["M6", 99.900, 59.913], ["M6", 110.700, 59.913], ["M6", 121.500, 59.913], ["M6", 132.300, 59.913], ["M6", 143.100, 59.913],
+  ["M6", 2.700, 65.313], ["M6", 13.500, 65.313], ["M6", 24.300, 65.313], ["M6", 35.100, 65.313], ["M6", 45.900, 65.313], ["M6", 56.700, 65.313], ["M6", 67.500, 65.313], ["M6", 78.300, 65.313], ["M6", 89.100, 65.313], ["M6", 99.900, 65.313], ["M6", 110.700, 65.313], ["M6", 121.500, 65.313], ["M6", 132.300, 65.313], ["M6", 143.100, 65.313],
+  ["M6", 2.700, 70.713], ["M6", 13.500, 70.713], ["M6", 24.300, 70.713], ["M6", 35.100, 70.713], ["M6", 45.900, 70.713], ["M6", 56.700, 70.713], ["M6", 67.500, 70.713], ["M6", 78.300, 70.713], ["M6", 89.100, 70.713], ["M6", 99.900, 70.713], ["M6", 110.700, 70.713], ["M6", 121.500, 70.713], ["M6", 132.300, 70.713], ["M6", 143.100, 70.713],
+  ["M6", 2.700, 76.113], ["M6", 13.500, 76.113], ["M6", 24.300, 76.113], ["M6", 35.100, 76.113], ["M6", 45.900, 76.113], ["M6", 56.700, 76.113], ["M6", 67.500, 76.113], ["M6", 78.300, 76.113], ["M6", 89.100, 76.113], ["M6", 99.900, 76.113], ["M6", 110.700, 76.113], ["M6", 121.500, 76.113], ["M6", 132.300, 76.113], ["M6", 143.100, 76.113],
+  ["M6", 2.700, 81.513], ["M6", 13.500, 81.513], ["M6", 24.300, 81.513], ["M6", 35.100, 81.513], ["M6", 45.900, 81.513], ["M6", 56.700, 81.513], ["M6", 67.500, 81.513], ["M6", 78.300, 81.513], ["M6", 89.100, 81.513], ["M6", 99.900, 81.513], ["M6", 110.700, 81.513], ["M6", 121.500, 81.513], ["M6", 132.300, 81.513], ["M6", 143.100, 81.513],
+  ["M6", 2.700, 86.913], ["M6", 13.500, 86.913], ["M6", 24.300, 86.913], ["M6", 35.100, 86.913], ["M6", 45.900, 86.913], ["M6", 56.700, 86.913], ["M6", 67.500, 86.913], ["M6", 78.300, 86.913], ["M6", 89.100, 86.913], ["M6", 99.900, 86.913], ["M6", 110.700, 86.913], ["M6", 121.500, 86.913], ["M6", 132.300, 86.913], ["M6", 143.100, 86.913],
+  ["M6", 2.700, 92.313], ["M6", 13.500, 92.313], ["M6", 24.300, 92.313], ["M6", 35.100, 92.313], ["M6", 45.900, 92.313], ["M6", 56.700, 92.313], ["M6", 67.500, 92.313], ["M6", 78.300, 92.313], ["M6", 89.100, 92.313], ["M6", 99.900, 92.313], ["M6", 110.700, 92.313], ["M6", 121.500, 92.313], ["M6", 132.300, 92.313], ["M6", 143.100, 92.313],
+  ["M6", 2.700, 97.713], ["M6", 13.500, 97.713], ["M6", 24.300, 97.713], ["M6", 35.100, 97.713], ["M6", 45.900, 97.713], ["M6", 56.700, 97.713], ["M6", 67.500, 97.713], ["M6", 78.300, 97.713], ["M6", 89.100, 97.713], ["M6", 99.900, 97.713], ["M6", 110.700, 97.713], ["M6", 121.500, 97.713], ["M6", 132.300, 97.713], ["M6", 143.100, 97.713],
+  ["M6", 2.700, 103.113], ["M6", 13.500, 103.113], ["M6", 24.300, 103.113], ["M6", 35.100, 103.113], ["M6", 45.900, 103.113], ["M6", 56.700, 103.113], ["M6", 67.500, 103.113], ["M6", 78.300, 103.113], ["M6", 89.100, 103.113], ["M6", 99.900, 103.113], ["M6", 110.700, 103.113], ["M6", 121.500, 103.113], ["M6", 132.300, 103.113], ["M6", 143.100, 103.113],
+  ["M6", 2.700, 108.513], ["M6", 13.500, 108.513], ["M6", 24.300, 108.513], ["M6", 35.100, 108.513], ["M6", 45.900, 108.513], ["M6", 56.700, 108.513], ["M6", 67.500, 108.513], ["M6", 78.300, 108.513], ["M6", 89.100, 108.513], ["M6", 99.900, 108.513], ["M6", 110.700, 108.513], ["M6", 121.500, 108.513], ["M6", 132.300, 108.513], ["M6", 143.100, 108.513],
+  ["M6", 2.700, 113.913], ["M6", 13.500, 113.913], ["M6", 24.300, 113.913], ["M6", 35.100, 113.913], ["M6", 45.900, 113.913], ["M6", 56.700, 113.913], ["M6", 67.500, 113.913], ["M6", 78.300, 113.913], ["M6", 89.100, 113.913], ["M6", 99.900, 113.913], ["M6", 110.700, 113.913], ["M6", 121.500, 113.913], ["M6", 132.300, 113.913], ["M6", 143.100, 113.913],
+  ["M6", 2.700, 119.313], ["M6", 13.500, 119.313], ["M6", 24.300, 119.313], ["M6", 35.100, 119.313], ["M6", 45.900, 119.313], ["M6", 56.700, 119.313], ["M6", 67.500, 119.313], ["M6", 78.300, 119.313], ["M6", 89.100, 119.313], ["M6", 99.900, 119.313], ["M6", 110.700, 119.313], ["M6", 121.500, 119.313], ["M6", 132.300, 119.313], ["M6", 143.100, 119.313],
+  ["M6", 2.700, 124.713], ["M6", 13.500, 124.713], ["M6", 24.300, 124.713], ["M6", 35.100, 124.713], ["M6", 45.900, 124.713], ["M6", 56.700, 124.713], ["M6", 67.500, 124.713], ["M6", 78.300, 124.713], ["M6", 89.100, 124.713], ["M6", 99.900, 124.713], ["M6", 110.700, 124.713], ["M6", 121.500, 124.713], ["M6", 132.300, 124.713], ["M6", 143.100, 124.713],
+  ["M6", 2.700, 130.113], ["M6", 13.500, 130.113], ["M6", 24.300, 130.113], ["M6", 35.100, 130.113], ["M6", 45.900, 130.113], ["M6", 56.700, 130.113], ["M6", 67.500, 130.113], ["M6", 78.300, 130.113], ["M6", 89.100, 130.113], ["M6", 99.900, 130.113], ["M6", 110.700, 130.113], ["M6", 121.500, 130.113], ["M6", 132.300, 130.113], ["M6", 143.100, 130.113],
+  ["M6", 2.700, 135.513], ["M6", 13.500, 135.513], ["M6", 24.300, 135.513], ["M6", 35.100, 135.513], ["M6", 45.900, 135.513], ["M6", 56.700, 135.513], ["M6", 67.500, 135.513], ["M6", 78.300, 135.513], ["M6", 89.100, 135.513], ["M6", 99.900, 135.513], ["M6", 110.700, 135.513], ["M6", 121.500, 135.513], ["M6", 132.300, 135.513], ["M6", 143.100, 135.513],
+  ["M6", 2.700, 140.913], ["M6", 13.500, 140.913], ["M6", 24.300, 140.913], ["M6", 35.100, 140.913], ["M6", 45.900, 140.913], ["M6", 56.700, 140.913], ["M6", 67.500, 140.913], ["M6", 78.300, 140.913], ["M6", 89.100, 140.913], ["M6", 99.900, 140.913], ["M6", 110.700, 140.913], ["M6", 121.500, 140.913], ["M6", 132.300, 140.913], ["M6", 143.100, 140.913],
+  ["M6", 2.700, 146.313], ["M6", 13.500, 146.313], ["M6", 24.300, 146.313], ["M6", 35.100, 146.313], ["M6", 45.900, 146.313], ["M6", 56.700, 146.313], ["M6", 67.500, 146.313], ["M6", 78.300, 146.313], ["M6", 89.100, 146.313], ["M6", 99.900, 146.313], ["M6", 110.700, 146.313], ["M6", 121.500, 146.313], ["M6", 132.300, 146.313], ["M6", 143.100, 146.313],
+  ["M6", 2.700, 151.713], ["M6", 13.500, 151.713], ["M6", 24.300, 151.713], ["M6", 35.100, 151.713], ["M6", 45.900, 151.713], ["M6", 56.700, 151.713], ["M6", 67.500, 151.713], ["M6", 78.300, 151.713], ["M6", 89.100, 151.713], ["M6", 99.900, 151.713], ["M6", 110.700, 151.713], ["M6", 121.500, 151.713], ["M6", 132.300, 151.713], ["M6", 143.100, 151.713],
+  ["M6", 2.700, 157.113], ["M6", 13.500, 157.113], ["M6", 24.300, 157.113], ["M6", 35.100, 157.113], ["M6", 45.900, 157.113], ["M6", 56.700, 157.113], ["M6", 67.500, 157.113], ["M6", 78.300, 157.113], ["M6", 89.100, 157.113], ["M6", 99.900, 157.113], ["M6", 110.700, 157.113], ["M6", 121.500, 157.113], ["M6", 132.300, 157.113], ["M6", 143.100, 157.113],
+  ["M6", 2.700, 162.513], ["M6", 13.500, 162.513], ["M6", 24.300, 162.513], ["M6", 35.100, 162.513], ["M6", 45.900, 162.513], ["M6", 56.700, 162.513], ["M6", 67.500, 162.513], ["M6", 78.300, 162.513], ["M6", 89.100, 162.513], ["M6", 99.900, 162.513], ["M6", 110.700, 162.513], ["M6", 121.500, 162.513], ["M6", 132.300, 162.513], ["M6", 143.100, 162.513],
+  ["M6", 2.700, 167.913], ["M6", 13.500, 167.913], ["M6", 24.300, 167.913], ["M6", 35.100, 167.913], ["M6", 45.900, 167.913], ["M6", 56.700, 167.913], ["M6", 67.500, 167.913], ["M6", 78.300, 167.913], ["M6", 89.100, 167.913], ["M6", 99.900, 167.913], ["M6", 110.700, 167.913], ["M6", 121.500, 167.913], ["M6", 132.300, 167.913], ["M6", 143.100, 167.913],
+  ["M6", 2.700, 173.313], ["M6", 13.500, 173.313], ["M6", 24.300, 173.313], ["M6", 35.100, 173.313], ["M6", 45.900, 173.313], ["M6", 56.700, 173.313], ["M6", 67.500, 173.313], ["M6", 78.300, 173.313], ["M6", 89.100, 173.313], ["M6", 99.900, 173.313], ["M6", 110.700, 173.313], ["M6", 121.500, 173.313], ["M6", 132.300, 173.313], ["M6", 143.100, 173.313],
+  ["M6", 2.700, 178.713], ["M6", 13.500, 178.713], ["M6", 24.300, 178.713], ["M6", 35.100, 178.713], ["M6", 45.900, 178.713], ["M6", 56.700, 178.713], ["M6", 67.500, 178.713], ["M6", 78.300, 178.713], ["M6", 89.100, 178.713], ["M6", 99.900, 178.713], ["M6", 110.700, 178.713], ["M6", 121.500, 178.713], ["M6", 132.300, 178.713], ["M6", 143.100, 178.713],
+  ["M6", 2.700, 184.113], ["M6", 13.500, 184.113], ["M6", 24.300, 184.113], ["M6", 35.100, 184.113], ["M6", 45.900, 184.113], ["M6", 56.700, 184.113], ["M6", 67.500, 184.113], ["M6", 78.300, 184.113], ["M6", 89.100, 184.113], ["M6", 99.900, 184.113], ["M6", 110.700, 184.113], ["M6", 121.500, 184.113], ["M6", 132.300, 184.113], ["M6", 143.100, 184.113],
+  ["M6", 2.700, 189.513], ["M6", 13.500, 189.513], ["M6", 24.300, 189.513], ["M6", 35.100, 189.513], ["M6", 45.900, 189.513], ["M6", 56.700, 189.513], ["M6", 67.500, 189.513], ["M6", 78.300, 189.513], ["M6", 89.100, 189.513], ["M6", 99.900, 189.513], ["M6", 110.700, 189.513], ["M6", 121.500, 189.513], ["M6", 132.300, 189.513], ["M6", 143.100, 189.513],
+  ["M6", 2.700, 194.913], ["M6", 13.500, 194.913], ["M6", 24.300, 194.913], ["M6", 35.100, 194.913], ["M6", 45.900, 194.913], ["M6", 56.700, 194.913], ["M6", 67.500, 194.913], ["M6", 78.300, 194.913], ["M6", 89.100, 194.913], ["M6", 99.900, 194.913], ["M6", 110.700, 194.913], ["M6", 121.500, 194.913], ["M6", 132.300, 194.913], ["M6", 143.100, 194.913],
+  ["M6", 2.700, 200.313], ["M6", 13.500, 200.313], ["M6", 24.300, 200.313], ["M6", 35.100, 200.313], ["M6", 45.900, 200.313], ["M6", 56.700, 200.313], ["M6", 67.500, 200.313], ["M6", 78.300, 200.313], ["M6", 89.100, 200.313], ["M6", 99.900, 200.313], ["M6", 110.700, 200.313], ["M6", 121.500, 200.313], ["M6", 132.300, 200.313], ["M6", 143.100, 200.313],
+  ["M6", 2.700, 205.713], ["M6", 13.500, 205.713], ["M6", 24.300, 205.713], ["M6", 35.100, 205.713], ["M6", 45.900, 205.713], ["M6", 56.700, 205.713], ["M6", 67.500, 205.713], ["M6", 78.300, 205.713], ["M6", 89.100, 205.713], ["M6", 99.900, 205.713], ["M6", 110.700, 205.713], ["M6", 121.500, 205.713], ["M6", 132.300, 205.713], ["M6", 143.100, 205.713],
+]
