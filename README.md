@@ -25,7 +25,7 @@ yet. Every open item stands in `signoff/pending` with its figure.
 | Setup and hold, slice | met at SS with OCV, hold also at FF, every mode | setup +5.7 ps (SS), hold +1.7 ps (FF), func and shift, routed | Slice, first routed layout |
 | Setup, top | met at SS with OCV | +8.3 ps at SS, placed, ideal clocks | Top, first placement |
 | Hold, top, and the shift mode at the top | met | not timed yet (no clock tree) | |
-| Static IR drop | 3% at 1.25 times peak (2.0% top and 0.4% slice at 1x) | not run | |
+| Static IR drop | 3% at 1.25 times peak (2.0% top and 0.4% slice at 1x) | slice 0.562% VDD and 0.614% VSS at 1x, fed at the top's M7 landings (missed); top not run | Slice, first power and drop analysis |
 | SLVT share | at most 32% of cells | slice 3.3% (routed), top 12.6% (placed), whole design about 4.7% | placement and route reports |
 | Partition grid | continuous with the top's straps in every placement | every M5 and M6 strap continued in all four placements | `scripts/check_grid_alignment.py` on the placed top |
 | Copy rate, workload | at least 99% | 100% | Testbench, coverage and mutants |
