@@ -66,6 +66,7 @@ check_floorplan = openroad -python -exit scripts/check_floorplan.py -- --level $
   --config flow/$(1)/config.mk --lef $(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS)
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
+reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
 
 # a level is placed once it has a flow configuration, else judged on its netlist
 placed = $(if $(wildcard flow/$(1)/config.mk),$(BUILD)/$(1)/placed.def,$(BUILD)/$(1)/synth/$(1).v)
