@@ -31,6 +31,32 @@ model = ["views/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["views/fakeram7_64x256.sv"]
 
+# scan ports: 30% of the period, leaving a tenth for the wire to the slices' own 40%
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.207]
+output_ns = [0.0, 0.207]
+
+# shift mode keeps the functional budgets of the links and the register port
+[[timing.port]]
+name = ["hdr*", "cp*"]
+modes = ["shift"]
+input_ns = [0.0, 0.275]
+output_ns = [0.0, 0.275]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mre_top.func.sdc"]
