@@ -74,9 +74,17 @@ Residence per level change (R2): one-copy packets start every 1.102 cycles at
 mutants). The whole design as placed is about 4 x 45,265 + 34,125, or 215,000
 cells, against the plan's 280,000.
 
+Sign-off's early checks (lock, taps, exceptions, constrained, sdc) pass on
+both placed levels, and its function checks (design, bench, coverage,
+mutants, goals) pass at both levels, in the same form as the CI target runs
+them.
+
 The first whole sign-off run of the slice (on the layout of "Slice, first
 routed layout") passed lock, design, bench, coverage, mutants, placement,
 size, grid, rtl, equiv, lvs, parasitics, electrical, slack, corners, macros
 and routing. It failed structure (227 unread input bits not yet listed),
 crossings (the raw reset had no entry; it has one now), gatesim on the final
-netlist and power and ir behind it (a bench race with the clock tree).
+netlist and power and ir behind it (a bench race with the clock tree), and
+its timing audit (sdc, constrained, exceptions, clocks) ran past its
+time-out. The bench race is fixed, and the power and drop checks have since
+run (Slice, first power and drop analysis); the drop misses its limit.
