@@ -67,6 +67,7 @@ check_floorplan = openroad -python -exit scripts/check_floorplan.py -- --level $
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
+logs = $(BUILD)/$(1)/logs/asap7/$(1)/base
 
 # a level is placed once it has a flow configuration, else judged on its netlist
 placed = $(if $(wildcard flow/$(1)/config.mk),$(BUILD)/$(1)/placed.def,$(BUILD)/$(1)/synth/$(1).v)
@@ -129,6 +130,10 @@ $(1)-early: $(call placed,$(1))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# stages after placement
+LAYOUT_LEVELS := mre_slice mre_top
+include flow/layout.mk
 
 floorplan: $(foreach level,$(LEVELS),$(if $(wildcard flow/$(level)/config.mk),$(level)-floorplan))
 place: $(foreach level,$(LEVELS),$(if $(wildcard flow/$(level)/config.mk),$(level)-place))

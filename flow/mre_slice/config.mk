@@ -50,25 +50,27 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/place_post.tcl
-export LAYER_PARASITICS_FILE = $(SLICE_DIR)/parasitics.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/parasitics.tcl
 
 # clock tree, then timing repair against the register tree's mean arrival
-export PRE_CTS_TCL = $(SLICE_DIR)/cts_pre.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(SLICE_DIR)/cts_post.tcl
-export SLICE_CONSTRAINTS = $(REPO_DIR)/constraints/mre_slice.sdc
+export POST_CTS_TCL = $(FLOW_DIR)/common/cts_post.tcl
+export LEVEL_SDC = $(REPO_DIR)/constraints/mre_slice.sdc
 export SKIP_REPORT_METRICS = 1
 
-# repair margins in ps
+# repair margins in ps; the ECO keeps more hold, since the slice read flat
+# in the top loses a few picoseconds of it
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 5
+export ECO_HOLD_MARGIN = 8
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/grt_pre.tcl
-export POST_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/grt_post.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/grt_post.tcl
 
 # final database and GDS, where the SRAMs have no layout of their own
-export POST_FINAL_REPORT_TCL = $(SLICE_DIR)/final_post.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final_post.tcl
 export GDS_ALLOW_EMPTY = fakeram.*|ram_1r1w_64x256
 
 # timing models, one corner a session

@@ -1,4 +1,5 @@
-source [file join $::env(SLICE_DIR) summary.tcl]
+source [file join $::env(FLOW_DIR) common summary.tcl]
+source [file join $::env(FLOW_DIR) common clock_cells.tcl]
 set block [ord::get_db_block]
 set root [[$block findBTerm core_clk] getNet]
 
@@ -50,17 +51,19 @@ foreach pin $::sram_clock_pins {
   utl::info FLW 942 [format "%s/%s on %s, %.1f um from its driver" [$inst getName] $name \
     [$nearest getName] [expr {$best / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
 }
+clock_cells::on_straps 1
 estimate_parasitics -placement
 
 # Port budgets now count from the registers' mean clock arrival, so the
 # constraints are read again with the tree in place.
 set ::clock_tree_built 1
-source $::env(SLICE_CONSTRAINTS)
+source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+clock_cells::on_straps 0
 estimate_parasitics -placement
 
 write_summary 4_cts

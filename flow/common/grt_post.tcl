@@ -1,4 +1,4 @@
-source [file join $::env(SLICE_DIR) summary.tcl]
+source [file join $::env(FLOW_DIR) common summary.tcl]
 
 # gcell edges whose usage a congestion report puts over their capacity
 proc overflowed {report} {

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join $::env(SLICE_DIR) summary.tcl]
+source [file join $::env(FLOW_DIR) common summary.tcl]
 
 # Times the routed database as sign-off does, with parasitics extracted
 # from its own wires at both corners and the constraints read afresh.
@@ -10,13 +10,14 @@ proc time_routed {} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco.spef
   }
   set ::clock_tree_built 1
-  source $::env(SLICE_CONSTRAINTS)
+  source $::env(LEVEL_SDC)
   set_propagated_clock [all_clocks]
 }
 
-# Sign-off's extraction read hold about 2 ps worse than the flow's own, so
-# the ECO keeps 3 ps of hold in hand.
-set hold_margin 3
+# Sign-off's extraction read hold about 2 ps worse than the flow's own, and
+# a block read flat inside the top a few more, so the level sets the hold
+# the ECO keeps in hand (ps).
+set hold_margin $::env(ECO_HOLD_MARGIN)
 
 proc misses {hold_margin} {
   set count [llength [find_timing_paths -path_delay max -group_path_count 1000000 -slack_max 0]]

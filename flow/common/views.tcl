@@ -8,11 +8,11 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # The constraints are read without the port drivers, because
 # write_timing_model would count the driving cell into every arc.
-set source [open $::env(SLICE_CONSTRAINTS)]
+set source [open $::env(LEVEL_SDC)]
 set text [read $source]
 close $source
 regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
-set views_sdc $::env(RESULTS_DIR)/mre_slice_views.sdc
+set views_sdc $::env(RESULTS_DIR)/views.sdc
 set target [open $views_sdc w]
 puts -nonewline $target $text
 close $target
@@ -22,5 +22,5 @@ source $views_sdc
 set_propagated_clock [all_clocks]
 
 set view_corner $::env(CORNERS)
-write_timing_model -library_name mre_slice_$view_corner -cell_name mre_slice \
-  $::env(SLICE_VIEWS)/mre_slice_$view_corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner -cell_name $::env(DESIGN_NAME) \
+  $::env(LEVEL_VIEWS)/$::env(DESIGN_NAME)_$view_corner.lib
