@@ -68,6 +68,48 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+[[allow]]
+what = "unread_input"
+names = [
+  "hdr_data[0]", "hdr_data[1]", "hdr_data[2]", "hdr_data[3]", "hdr_data[4]", "hdr_data[5]", "hdr_data[6]", "hdr_data[7]", "hdr_data[8]", "hdr_data[9]",
+  "hdr_data[10]", "hdr_data[11]", "hdr_data[12]", "hdr_data[13]", "hdr_data[14]", "hdr_data[15]", "hdr_data[16]", "hdr_data[17]", "hdr_data[18]", "hdr_data[19]",
+  "hdr_data[20]", "hdr_data[21]", "hdr_data[22]", "hdr_data[23]", "hdr_data[24]", "hdr_data[25]", "hdr_data[26]", "hdr_data[27]", "hdr_data[28]", "hdr_data[29]",
+  "hdr_data[30]", "hdr_data[31]", "hdr_data[32]", "hdr_data[33]", "hdr_data[34]", "hdr_data[35]", "hdr_data[36]", "hdr_data[37]", "hdr_data[38]", "hdr_data[39]",
+  "hdr_data[40]", "hdr_data[41]", "hdr_data[42]", "hdr_data[43]", "hdr_data[44]", "hdr_data[45]", "hdr_data[46]", "hdr_data[47]", "hdr_data[48]", "hdr_data[49]",
+  "hdr_data[50]", "hdr_data[51]", "hdr_data[52]", "hdr_data[53]", "hdr_data[54]", "hdr_data[55]", "hdr_data[56]", "hdr_data[57]", "hdr_data[58]", "hdr_data[59]",
+  "hdr_data[60]", "hdr_data[61]", "hdr_data[62]", "hdr_data[63]", "hdr_data[64]", "hdr_data[65]", "hdr_data[66]", "hdr_data[67]", "hdr_data[68]", "hdr_data[69]",
+  "hdr_data[70]", "hdr_data[71]", "hdr_data[72]", "hdr_data[73]", "hdr_data[74]", "hdr_data[75]", "hdr_data[76]", "hdr_data[77]", "hdr_data[78]", "hdr_data[79]",
+  "hdr_data[80]", "hdr_data[81]", "hdr_data[82]", "hdr_data[83]", "hdr_data[84]", "hdr_data[85]", "hdr_data[86]", "hdr_data[87]", "hdr_data[88]", "hdr_data[89]",
+  "hdr_data[90]", "hdr_data[91]", "hdr_data[92]", "hdr_data[93]", "hdr_data[94]", "hdr_data[95]", "hdr_data[120]", "hdr_data[121]", "hdr_data[122]", "hdr_data[123]",
+  "hdr_data[124]", "hdr_data[125]", "hdr_data[126]", "hdr_data[127]", "hdr_data[152]", "hdr_data[153]", "hdr_data[154]", "hdr_data[155]", "hdr_data[156]", "hdr_data[157]",
+  "hdr_data[158]", "hdr_data[159]", "hdr_data[198]", "hdr_data[199]", "hdr_data[304]", "hdr_data[305]", "hdr_data[306]", "hdr_data[307]", "hdr_data[308]", "hdr_data[309]",
+  "hdr_data[310]", "hdr_data[311]", "hdr_data[312]", "hdr_data[313]", "hdr_data[314]", "hdr_data[315]", "hdr_data[316]", "hdr_data[317]", "hdr_data[318]", "hdr_data[319]",
+  "hdr_data[336]", "hdr_data[337]", "hdr_data[338]", "hdr_data[340]", "hdr_data[341]", "hdr_data[342]", "hdr_data[343]", "hdr_data[344]", "hdr_data[345]", "hdr_data[346]",
+  "hdr_data[347]", "hdr_data[348]", "hdr_data[349]", "hdr_data[350]", "hdr_data[351]",
+]
+reason = "window bits that hold no checked field at any header offset the parser accepts: the outer MAC addresses (bytes 0 to 11) and unchecked bits of the VLAN tags and of the outer IPv4, UDP and VXLAN headers; the inner header is copied from byte 50 on"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "hdr_meta[48]", "hdr_meta[49]", "hdr_meta[50]", "hdr_meta[51]", "hdr_meta[52]", "hdr_meta[53]", "hdr_meta[54]", "hdr_meta[55]", "hdr_meta[56]", "hdr_meta[57]",
+  "hdr_meta[58]", "hdr_meta[59]", "hdr_meta[60]", "hdr_meta[61]", "hdr_meta[62]", "hdr_meta[63]", "hdr_meta[64]", "hdr_meta[65]", "hdr_meta[66]", "hdr_meta[67]",
+  "hdr_meta[68]", "hdr_meta[69]", "hdr_meta[70]", "hdr_meta[71]", "hdr_meta[72]", "hdr_meta[73]", "hdr_meta[74]", "hdr_meta[75]", "hdr_meta[76]", "hdr_meta[77]",
+  "hdr_meta[78]", "hdr_meta[79]", "hdr_meta[80]", "hdr_meta[81]", "hdr_meta[82]", "hdr_meta[83]", "hdr_meta[84]", "hdr_meta[85]", "hdr_meta[86]", "hdr_meta[87]",
+  "hdr_meta[88]", "hdr_meta[89]", "hdr_meta[90]", "hdr_meta[91]", "hdr_meta[92]", "hdr_meta[93]", "hdr_meta[94]", "hdr_meta[95]", "hdr_meta[96]", "hdr_meta[97]",
+  "hdr_meta[98]", "hdr_meta[99]", "hdr_meta[100]", "hdr_meta[101]", "hdr_meta[102]", "hdr_meta[103]", "hdr_meta[104]", "hdr_meta[105]", "hdr_meta[106]", "hdr_meta[107]",
+  "hdr_meta[108]", "hdr_meta[109]", "hdr_meta[110]", "hdr_meta[111]", "hdr_meta[112]", "hdr_meta[113]", "hdr_meta[114]", "hdr_meta[115]", "hdr_meta[116]", "hdr_meta[117]",
+  "hdr_meta[118]", "hdr_meta[119]", "hdr_meta[120]", "hdr_meta[121]", "hdr_meta[122]", "hdr_meta[123]", "hdr_meta[124]", "hdr_meta[125]", "hdr_meta[126]", "hdr_meta[127]",
+]
+reason = "only metadata bits 47:0 are carried to the copy descriptor; the rest of hdr_meta is reserved"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "vtep_rsp_data[0]", "vtep_rsp_data[32]",
+]
+reason = "bit 0 of each 32-bit VTEP entry in the returned row is reserved and written 0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
