@@ -112,7 +112,9 @@ module mre_top (
   logic [7:0] disp_write_data;
   logic [7:0] disp_read_data;
 
-  assign scan_out = '0;
+  // the top's own chains are stitched in layout and drive scan_out[35:32]
+  assign scan_out[31:0] = slice_scan_out;
+  assign scan_out[35:32] = '0;
 
   // resets
   mre_reset_sync u_core_reset (

@@ -12,15 +12,17 @@ export ASAP7_USE_VT = RVT LVT SLVT
 
 # The slice is a hard macro. Its own flow's views are taken once they
 # exist, and until then the provisional ones of scripts/top_slice_abstract.py.
-SLICE_VIEWS := $(REPO_DIR)/build/mre_slice/views
+SLICE_VIEWS ?= $(REPO_DIR)/build/mre_slice/views
 ifneq ($(wildcard $(SLICE_VIEWS)/mre_slice.lef),)
   export SLICE_LEF = $(SLICE_VIEWS)/mre_slice.lef
   SLICE_SLOW_LIB = $(SLICE_VIEWS)/mre_slice_slow.lib
   SLICE_FAST_LIB = $(firstword $(wildcard $(SLICE_VIEWS)/mre_slice_fast.lib) $(SLICE_SLOW_LIB))
+  SLICE_TYPICAL_LIB = $(firstword $(wildcard $(SLICE_VIEWS)/mre_slice_typical.lib) $(SLICE_SLOW_LIB))
 else
   export SLICE_LEF = $(WORK_HOME)/slice/mre_slice.lef
   SLICE_SLOW_LIB = $(WORK_HOME)/slice/mre_slice.lib
   SLICE_FAST_LIB = $(SLICE_SLOW_LIB)
+  SLICE_TYPICAL_LIB = $(SLICE_SLOW_LIB)
 endif
 
 # macros
@@ -64,7 +66,7 @@ export MAX_ROUTING_LAYER = M7
 # placement: the port buffers go in before global placement, the south
 # ones under their pins, and setup repair follows global placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/port_buffers.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/place_repair.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/place_post.tcl
 export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -76,5 +78,32 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.40
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 
-# reports
+# clock tree: the banks' clock pins hang on the register tree, while the
+# slices stay on the root, so that the tree allows for their insertion
+# delay; timing repair follows against the registers' mean arrival
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/parasitics.tcl
+export TREE_BLOCKS = mre_slice
+export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/cts_post.tcl
+export LEVEL_SDC = $(REPO_DIR)/constraints/mre_top.sdc
+export SKIP_REPORT_METRICS = 1
+
+# repair margins in ps
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/grt_post.tcl
+
+# final database and GDS, with the slice's own GDS merged in; the banks
+# have no layout of their own
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final_post.tcl
+export ADDITIONAL_GDS = $(REPO_DIR)/build/mre_slice/final/mre_slice.gds
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# timing models, one corner a session
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_LIBS) $(SLICE_TYPICAL_LIB)

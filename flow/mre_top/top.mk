@@ -36,10 +36,11 @@ $(mre_top_RESULTS)/2_floorplan.odb: $(BUILD)/mre_top/outline.sum
 
 # Placement hooks rerun placement alone, and the later scripts nothing
 # before their own step.
-mre_top_PLACE_FILES += $(addprefix flow/mre_top/,place_repair.tcl)
-mre_top_LATER_FILES += $(addprefix flow/mre_top/,place_repair.tcl global_route.tcl image.tcl top.mk)
+mre_top_PLACE_FILES += $(addprefix flow/mre_top/,place_post.tcl scan_chains.tcl)
+mre_top_LATER_FILES += $(addprefix flow/mre_top/,place_post.tcl scan_chains.tcl grt_pre.tcl image.tcl top.mk)
+mre_top_GRT_FILES := flow/mre_top/grt_pre.tcl
 
-.PHONY: mre_top-outline mre_top-bank-row mre_top-route mre_top-sources mre_top-grid-check mre_top-images
+.PHONY: mre_top-outline mre_top-bank-row mre_top-sources mre_top-grid-check mre_top-images
 
 # outline, slice origins and the wires past the bank row
 mre_top-outline: $(mre_top_SLICE_LEF)
@@ -47,15 +48,6 @@ mre_top-outline: $(mre_top_SLICE_LEF)
 
 mre_top-bank-row: $(mre_top_SLICE_LEF)
 	python3 scripts/top_bank_row_tracks.py --slice-lef $<
-
-# global routing of the placed top, with its overflow at the bank row and a
-# map of the overflow over the placement
-mre_top-route: $(mre_top_DEF)
-	$(call orfs,mre_top) run RUN_SCRIPT=$(abspath flow/mre_top/global_route.tcl) \
-	  RUN_LOG_NAME_STEM=3_global_route
-	@cat $(mre_top_REPORTS)/3_bank_row.rpt
-	python3 scripts/top_congestion_map.py --def $< --report $(mre_top_REPORTS)/3_congestion.rpt \
-	  --lef $(CELL_LEFS) $(mre_top_MACRO_LEFS) --png $(mre_top_REPORTS)/3_congestion.png
 
 # bump pads as sign-off power sources, in TOML
 mre_top-sources: $(mre_top_DEF)

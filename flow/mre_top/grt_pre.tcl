@@ -1,0 +1,7 @@
+# Reserve for detailed routing by layer. The band's long crossbar and lookup
+# wires run on M4 to M7 with few pins to reach, while M2 and M3 take the
+# pin access of the dense logic at the die centre. The platform's even
+# quarter left 23 tracks over there.
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.1
