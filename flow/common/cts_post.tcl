@@ -51,7 +51,9 @@ foreach pin $::sram_clock_pins {
   utl::info FLW 942 [format "%s/%s on %s, %.1f um from its driver" [$inst getName] $name \
     [$nearest getName] [expr {$best / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
 }
-clock_cells::on_straps 1
+if {![env_var_equals CLOCK_CELLS_UNDER_STRAPS 0]} {
+  clock_cells::on_straps 1
+}
 estimate_parasitics -placement
 
 # Port budgets now count from the registers' mean clock arrival, so the
@@ -63,7 +65,9 @@ set_propagated_clock [all_clocks]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
-clock_cells::on_straps 0
+if {![env_var_equals CLOCK_CELLS_UNDER_STRAPS 0]} {
+  clock_cells::on_straps 0
+}
 estimate_parasitics -placement
 
 write_summary 4_cts

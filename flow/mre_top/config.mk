@@ -87,6 +87,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/cts_post.tcl
 export LEVEL_SDC = $(REPO_DIR)/constraints/mre_top.sdc
+
+# The clock buffers stay where the tree builder put them. Moved under the
+# straps here, some went 10 um or more and stretched the tree's wires by
+# far more than the slices' drop fix is worth at the top.
+export CLOCK_CELLS_UNDER_STRAPS = 0
 export SKIP_REPORT_METRICS = 1
 
 # repair margins in ps
