@@ -28,7 +28,7 @@ Where a run record holds the result, it is named there.
    * - R2
      - A one-copy packet holds its context for about 22 cycles. An extra wire stage in each crossbar direction makes it 26, or 1.63 cycles a packet at 16 contexts.
      - medium
-     - Residence of at most 24 cycles is the budget. The round trips stay at 5 cycles, and an added stage is paid for elsewhere.
+     - Residence of at most 24 cycles is the budget. The segment round trip stays at 5 cycles. The VTEP round trip took a sixth cycle when the top's timing left no room for the displacement read beside the wire from the slices, which brings the residence to 23 cycles, and any further stage must be paid for elsewhere.
      - one_copy (Testbench, coverage and mutants)
    * - R3
      - Four-member nodes give a copy every cycle but a table read only one cycle in four, so the peak workload toggles the crossbars at a quarter of the assumed rate.

@@ -809,8 +809,9 @@ It sends a request only with a credit and gets the credit back once it has consu
 A packet makes at most one VTEP request and, after its response, one segment request, so the context number names the request.
 Responses to requests that went to different banks can return in any order.
 
-Without contention the round trip is 5 cycles.
+Without contention a segment round trip is 5 cycles.
 A request registered in the slice at edge n reaches the top's input register at n+1, the bank read at n+2, the bank output register at n+3, the crossbar return register at n+4 and the slice's input register at n+5.
+A VTEP round trip is 6 cycles, because the top registers a VTEP request once more, at n+1, before the displacement table is read and the displaced row reaches the crossbar's input register at n+2.
 
 Table link
 ----------

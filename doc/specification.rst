@@ -97,25 +97,25 @@ The budget below is for a packet that meets no contention at the top.
    * - 4 to 5
      - ``mre_vni_lookup``
      - Eight entries and the stash compared, bridge domain and flood head written into the context.
-   * - 4 to 8
+   * - 4 to 9
      - top
-     - VTEP round trip of 5 cycles (top input register, bank read, bank output register, crossbar return, slice input register).
-   * - 9
+     - VTEP round trip of 6 cycles (top request register, displacement and crossbar input register, bank read, bank output register, crossbar return, slice input register).
+   * - 10
      - ``mre_lookup``
      - Tag compared, VTEP result written into the context, segment request registered.
-   * - 10 to 14
+   * - 11 to 15
      - top
      - Segment round trip of 5 cycles.
-   * - 15
+   * - 16
      - ``mre_lookup``
      - Segment fields written into the context, which is then ready to walk.
-   * - 16 to 17
+   * - 17 to 18
      - ``mre_walker``
      - Context taken in acceptance order, members of its prefetched first node filtered.
-   * - 18 to 19
+   * - 19 to 20
      - ``mre_walker``
      - Header buffer read, copy registered.
-   * - 20
+   * - 21
      - ``mre_walker``
      - ``cp_valid`` high, copy transfers at the end of the cycle when ``cp_ready`` is high.
 
@@ -123,32 +123,32 @@ First copy
 ----------
 
 First-copy latency is counted in ``core_clk`` edges from the edge at which the header transfers to the edge at which its first copy transfers, with ``cp_ready`` held high.
-For a packet whose first node holds a passing member, and without contention at the top, the latency is 20 cycles against the required bound of 24 (latency run, Testbench, coverage and mutants).
+For a packet whose first node holds a passing member, and without contention at the top, the latency is 21 cycles against the required bound of 24 (latency run, Testbench, coverage and mutants).
 
 No design meets a fixed bound for any number of dropped nodes, so the bound holds for that condition only.
 Each node ahead of the first passing member that is wholly dropped adds a fixed cost of ``D`` cycles, the time to read, filter and discard one node, which does not depend on the packet.
 The latency run measures ``D`` = 1 cycle (Testbench, coverage and mutants).
-A packet with n such nodes therefore has its first copy within 20 + n cycles without contention.
+A packet with n such nodes therefore has its first copy within 21 + n cycles without contention.
 
 Residence and start interval
 ----------------------------
 
 The budget that binds is a context's residence, not the first-copy latency.
-A one-copy packet's copy transfers at edge 20, its context is released at edge 21 and ``hdr_ready`` can admit a new header at edge 22, so the context is held for 22 cycles.
+A one-copy packet's copy transfers at edge 21, its context is released at edge 22 and ``hdr_ready`` can admit a new header at edge 23, so the context is held for 23 cycles.
 Each further copy of the packet adds one cycle.
 
 With every context busy, a slice starts a new packet every residence / ``CONTEXTS`` cycles.
 The requirement is a new one-copy packet every 24 / ``CONTEXTS`` cycles (1.2 cycles at 20 contexts), so the residence budget is 24 cycles.
-The one_copy run measures a start interval of 1.102 cycles at 20 contexts, a residence of 1.102 x 20 = 22.0 cycles (Testbench, coverage and mutants).
-That leaves room for two more stages in the whole pipeline and no more.
-The crossbar round trips must therefore stay at 5 cycles, and a stage added anywhere is paid for by one taken out elsewhere.
+The one_copy run measures a start interval of 1.151 cycles at 20 contexts, a residence of 1.151 x 20 = 23.0 cycles (Testbench, coverage and mutants).
+That leaves room for one more stage in the whole pipeline and no more.
+The VTEP round trip has 6 cycles, because the top registers a request before it reads the displacement table (see Top level timing), and the segment round trip 5. Any further stage must be paid for by one taken out elsewhere.
 
 The walker reaches this rate only because it works on three packets at once.
 Each packet's first node is read as soon as its flood head is known, and waits in a node queue of at least four entries in acceptance order.
 Reading, filtering and emitting then overlap, and one-copy packets can leave on consecutive cycles.
 A node's four members are filtered in one cycle, passing members leave one a cycle, and the next node is read meanwhile.
 
-Eight credits on each lookup link cover the 5-cycle round trip at one request a cycle, so the credits do not limit an uncontended slice.
+Eight credits on each lookup link cover the 5- and 6-cycle round trips at one request a cycle, so the credits do not limit an uncontended slice.
 
 Retirement
 ----------
@@ -370,9 +370,14 @@ Clocks and timing
      - 275 ps
      - 275 ps
    * - ``mre_top``
-     - ``scan_*``
+     - ``scan_*`` but bit 32
      - ``core_clk``
-     - 207 ps
+     - 69 ps
+     - 3.0 ns
+   * - ``mre_top``
+     - ``scan_in[32]``, ``scan_out[32]``
+     - ``reg_clk``
+     - 69 ps
      - 3.0 ns
    * - ``mre_top``
      - ``cfg_*``
@@ -392,16 +397,20 @@ Clocks and timing
 
 The slice's south budget is the top's 275 ps plus 15 ps for the top's port buffer and straight wire.
 Its north links are registered on both sides of the boundary, and each side takes 40% of the period (276 ps, and 4.0 ns of the 10 ns shift period).
-The slice's scan ports take the same budget as its north links, and the top's take 30% of the period, which leaves a tenth for the wire to the slices.
+The slice's scan ports take the same budget as its north links.
+The top's take 30% of the period in the ``shift`` mode, which leaves a tenth for the wire to the slices.
+In the ``func`` mode they carry nothing, but the slices' timing models still time them, so they take 10% there and leave the rest to the wires across the die.
+The top's chain on bit 32 holds the ``reg_clk`` registers, so its ports count from ``reg_clk``.
 Minimum delays are 0 at both levels.
 
-Paths between the two clocks, and from the raw resets, are bounded to one ``core_clk`` period (690 ps) of delay rather than declared false.
+Paths between the two clocks, and from the raw resets, are bounded to one ``core_clk`` period of delay (690 ps, and 10 ns in the ``shift`` mode, where ``scan_en`` also reaches the ``reg_clk`` flip-flops) rather than declared false.
 The data that crosses is held stable for longer than the synchronizer's latency.
 
 At the slow corner a stage has 690 - 21 = 669 ps, and with the 5% derate on cells and nets its logic and wires may take about 669 / 1.05 = 637 ps at underated delay.
 An SRAM read takes about 240 ps of the 669 with its derate, which leaves about 430 ps for the wire to a register and its setup, too little for a wide compare or multiplexer.
 Every SRAM output is therefore registered before any wide logic.
 A slice boundary signal has a register on each side, so the wire between them has a whole stage, and the crossbar round trip gives each crossing of the top a stage of its own.
+A VTEP request needs one more stage at the top: from a slice's pin, up to 300 um of wire and the 128-way displacement read took about 490 ps against the 425 ps that were left, so the top registers the request and reads the table in the next cycle.
 The header and copy pins connect to the slices without a top register, so the slice has 690 - 290 - 21 = 379 ps between its pin and its port register.
 The SRAM read figure rests on the kit's typical-only views and is an estimate.
 The SRAM macros, whose views are typical only, take a derate of 10%, twice that of the cells.
@@ -436,6 +445,8 @@ Clock trees
 ``core_clk`` enters at the centre of the north edge.
 The top's tree drives the four slice clock pins with matched latency.
 It balances the top's own registers against the slices' registers, taking each slice's insertion delay from its timing model, so that the boundary registers on either side of a slice pin see the same clock.
+The tree builder balances a slice pin against the longest clock path of the model, which leaves the slice's registers ahead of the top's by half the model's spread.
+After the tree is built, each slice clock pin therefore gets buffers until its arrival plus the model's mean insertion delay, midway between its shortest and longest clock paths, meets the mean arrival of the top's registers at the slow corner.
 The SRAM clock pins are sinks of the register tree and are balanced with the registers.
 ``reg_clk`` drives only the register-port logic near the north pins.
 
@@ -449,9 +460,9 @@ Every flip-flop is a scan flip-flop on a chain of its own clock domain, except t
 Flip-flops are swapped to ``SDFH`` cells after the floorplan and stitched by location after global placement.
 Each slice has 8 chains and the top 4 of its own, 36 in all, which are the bits of ``scan_in`` and ``scan_out``.
 A slice's 8 chains hold 1,478 flip-flops each, its 11,826 registers less the two of its reset synchronizer (Slice, first routed layout).
-The ``SDFH`` output is inverted, and every chain has an even length, so no chain inverts from ``scan_in`` to ``scan_out``.
-A chain never mixes clock domains, so the ``reg_clk`` flip-flops of the register port take one of the top's four chains.
-The RTL drives ``scan_out`` to 0, and the chains exist only in the netlist.
+The ``SDFH`` output is inverted, so a chain of odd length inverts from ``scan_in`` to ``scan_out``.
+A chain never mixes clock domains, so the ``reg_clk`` flip-flops of the register port take one of the top's four chains, on bit 32, and the ``core_clk`` flip-flops the other three.
+The RTL connects the slices' chains to ``scan_out[31:0]`` and drives the rest of ``scan_out`` to 0, and the top's own chains exist only in the netlist.
 
 Resets
 ======

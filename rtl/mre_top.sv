@@ -65,7 +65,10 @@ module mre_top (
   logic [3:0][7:0] vtep_req_row;
   logic [3:0][6:0] vtep_req_sel;
   logic [3:0][CTX_W-1:0] vtep_req_ctx;
+  logic [3:0] vtep_displaced_valid;
+  logic [3:0][1:0] vtep_displaced_bank;
   logic [3:0][7:0] vtep_displaced_row;
+  logic [3:0][CTX_W-1:0] vtep_displaced_ctx;
   logic [3:0] vtep_rsp_valid;
   logic [3:0][CTX_W-1:0] vtep_rsp_ctx;
   logic [3:0][63:0] vtep_rsp_data;
@@ -283,14 +286,21 @@ module mre_top (
   // vtep lookups
   mre_vtep_displacement u_vtep_displacement (
     .clk(core_clk),
+    .rst_clear(core_rst_clear),
     .write_valid(disp_write_valid),
     .write_index(disp_index),
     .write_data(disp_write_data),
     .read_index(disp_index),
     .read_data(disp_read_data),
+    .lookup_valid(vtep_req_valid),
+    .lookup_bank(vtep_req_bank),
     .lookup_sel(vtep_req_sel),
     .lookup_row(vtep_req_row),
-    .displaced_row(vtep_displaced_row)
+    .lookup_ctx(vtep_req_ctx),
+    .displaced_valid(vtep_displaced_valid),
+    .displaced_bank(vtep_displaced_bank),
+    .displaced_row(vtep_displaced_row),
+    .displaced_ctx(vtep_displaced_ctx)
   );
 
   mre_crossbar #(
@@ -300,10 +310,10 @@ module mre_top (
   ) u_vtep_xbar (
     .clk(core_clk),
     .rst_clear(core_rst_clear),
-    .req_valid(vtep_req_valid),
-    .req_bank(vtep_req_bank),
+    .req_valid(vtep_displaced_valid),
+    .req_bank(vtep_displaced_bank),
     .req_row(vtep_displaced_row),
-    .req_ctx(vtep_req_ctx),
+    .req_ctx(vtep_displaced_ctx),
     .rsp_valid(vtep_rsp_valid),
     .rsp_ctx(vtep_rsp_ctx),
     .rsp_data(vtep_rsp_data),

@@ -47,6 +47,9 @@ module mre_table_writer_tb;
   logic [3:0][6:0] lookup_sel = '0;
   logic [3:0][7:0] lookup_row = '0;
   logic [3:0][7:0] displaced_row;
+  logic [3:0] displaced_valid;
+  logic [3:0][1:0] displaced_bank;
+  logic [3:0][mre_pkg::CTX_W-1:0] displaced_ctx;
 
   int cycle = 0;
   int errors = 0;
@@ -97,14 +100,21 @@ module mre_table_writer_tb;
 
   mre_vtep_displacement u_displacement (
     .clk(clk),
+    .rst_clear(1'b0),
     .write_valid(disp_write_valid),
     .write_index(disp_index),
     .write_data(disp_write_data),
     .read_index(disp_index),
     .read_data(disp_read_data),
+    .lookup_valid(4'b1111),
+    .lookup_bank('0),
     .lookup_sel(lookup_sel),
     .lookup_row(lookup_row),
-    .displaced_row(displaced_row)
+    .lookup_ctx('0),
+    .displaced_valid(displaced_valid),
+    .displaced_bank(displaced_bank),
+    .displaced_row(displaced_row),
+    .displaced_ctx(displaced_ctx)
   );
 
   task automatic fail(string message);
@@ -272,6 +282,7 @@ module mre_table_writer_tb;
         lookup_sel[slice] = 7'($urandom);
         lookup_row[slice] = 8'($urandom);
       end
+      @(posedge clk);
       #1;
       for (int slice = 0; slice < 4; slice++) begin
         if (displaced_row[slice] != (lookup_row[slice] ^ displacement[lookup_sel[slice]])) begin

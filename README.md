@@ -30,8 +30,8 @@ yet. Every open item stands in `signoff/pending` with its figure.
 | Partition grid | continuous with the top's straps in every placement | every M5 and M6 strap continued in all four placements | `scripts/check_grid_alignment.py` on the placed top |
 | Copy rate, workload | at least 99% | 100% | Testbench, coverage and mutants |
 | Table reads, workload | at least 99% | 100% | Testbench, coverage and mutants |
-| First copy, no contention | at most 24 cycles | 20 cycles, plus 1 for each wholly dropped node | Testbench, coverage and mutants |
-| Start interval x contexts | at most 24 cycles | 1.102 x 20 = 22.0 | Testbench, coverage and mutants |
+| First copy, no contention | at most 24 cycles | 21 cycles, plus 1 for each wholly dropped node | Testbench, coverage and mutants |
+| Start interval x contexts | at most 24 cycles | 1.151 x 20 = 23.0 | Testbench, coverage and mutants |
 
 Runs are recorded in `runs/` under the titles given here. Figures that rest on
 the kit's typical-only SRAM views or on the generated two-port memory view
