@@ -43,15 +43,33 @@ set_input_delay {*}$core_outside -min 0 $link_inputs
 set_output_delay {*}$core_outside -max 275 $link_outputs
 set_output_delay {*}$core_outside -min 0 $link_outputs
 
-# scan ports, leaving a tenth of the period for the wire to the slices' own 40%
-set scan_budget [expr {0.3 * $core_period}]
-set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# Scan ports: in the shift mode 30% of the period, leaving a tenth for the
+# wire to the slices' own 40%. In the functional modes scan_en is 0 and the
+# ports carry nothing, but the slices' timing models still time them, so
+# they are given 10% and the wires across the die the rest. The chain on
+# bit 32 holds reg_clk's registers and counts from that clock.
+set scan_budget [expr {($mode eq "shift" ? 0.3 : 0.1) * $core_period}]
+set core_scan_inputs {scan_en}
+set core_scan_outputs {}
+for {set bit 0} {$bit < 36} {incr bit} {
+  if {$bit != 32} {
+    lappend core_scan_inputs "scan_in\[$bit\]"
+    lappend core_scan_outputs "scan_out\[$bit\]"
+  }
+}
+set core_scan_inputs [get_ports $core_scan_inputs]
+set core_scan_outputs [get_ports $core_scan_outputs]
+set_input_delay {*}$core_outside -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
 # register port
 set reg_outside [at_mean_arrival reg_clk]
+set_input_delay {*}$reg_outside -max $scan_budget [get_ports {scan_in[32]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[32]}]
+set_output_delay {*}$reg_outside -max $scan_budget [get_ports {scan_out[32]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[32]}]
 set_input_delay {*}$reg_outside -max 2000 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
 set_output_delay {*}$reg_outside -max 2000 [get_ports {cfg_ack cfg_rdata[*]}]
@@ -59,9 +77,10 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 
 # Between the clocks only the request and acknowledge levels, through their
 # two-flop synchronizers, and the held registers that those levels qualify
-# cross. Each such path is held to one core_clk period.
-set_max_delay 690 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay 690 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# cross. Each such path is held to one core_clk period. In the shift mode
+# that period is 10 ns, and scan_en also reaches reg_clk's scan flip-flops.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # the synchronizers and the handshake take the place of a hold check
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
@@ -77,4 +96,5 @@ set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 if {$mode eq "flow"} {
   set_multicycle_path -setup 14 -from [get_ports scan_en]
   set_multicycle_path -hold 13 -from [get_ports scan_en]
+  set_max_delay [expr {14 * $core_period}] -from [get_ports scan_en] -to [get_clocks reg_clk]
 }

@@ -31,12 +31,12 @@ model = ["views/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["views/fakeram7_64x256.sv"]
 
-# scan ports: 30% of the period, leaving a tenth for the wire to the slices' own 40%
+# scan ports carry nothing in the functional mode: 10% of the period there
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.207]
-output_ns = [0.0, 0.207]
+input_ns = [0.0, 0.069]
+output_ns = [0.0, 0.069]
 
 # shift mode keeps the functional budgets of the links and the register port
 [[timing.port]]
