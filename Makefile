@@ -159,7 +159,7 @@ FORCE:
 SIGNOFF_THREADS := 8
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants,goals
 
-.PHONY: ci ci-tests ci-function ci-flow ci-checks ci-early slvt-share placed-timing
+.PHONY: ci ci-tests ci-function ci-flow ci-checks ci-early slvt-share placed-timing routed
 # Each part is a make of its own, so that the parts after the slice's flow
 # find its views when the top's file lists are read.
 ci:
@@ -180,13 +180,13 @@ ci-function:
 	signoff run signoff/mre_top.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_THREADS) \
 	  --out $(BUILD)/signoff/mre_top.function
 
-# The slice goes as far as its hand-off views, the top as far as it now
-# goes. The top is made by a second make, which then finds the views.
+# Both levels to their routed, final databases; the top is made by a second
+# make, which then finds the slice's views.
 ci-flow:
 	$(MAKE) mre_slice-views
-	$(MAKE) mre_top-route
+	$(MAKE) mre_top-final
 
-ci-checks: check check-test mre_top-grid-check slvt-share placed-timing scan-shift
+ci-checks: check check-test mre_top-grid-check slvt-share placed-timing routed scan-shift
 
 ci-early: early
 
@@ -197,10 +197,40 @@ placed-timing: $(BUILD)/mre_slice/placed.def $(BUILD)/mre_top/placed.def
 	python3 scripts/check_placed_timing.py --level mre_slice --report $(call reports,mre_slice)/3_timing.rpt
 	python3 scripts/check_placed_timing.py --level mre_top --report $(call reports,mre_top)/3_timing.rpt
 
+# final slack and router DRC of each routed level, against the pending list;
+# the ECO's route is the last one where the ECO ran
+routed: $(foreach level,$(LAYOUT_LEVELS),$(level)-routed)
+
+define routed_rule
+.PHONY: $(1)-routed
+$(1)-routed: $(BUILD)/$(1)/final/$(1).def
+	python3 scripts/check_routed.py --level $(1) --summary $(call reports,$(1))/6_final_summary.rpt \
+	  --drc $$(if $$(wildcard $(call reports,$(1))/5_2_eco_summary.rpt),$(call reports,$(1))/5_2_eco_drc.rpt,$(call reports,$(1))/5_route_drc.rpt)
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call routed_rule,$(level))))
+
 # every chain of a routed level shifts its pattern, and a broken copy fails
-.PHONY: scan-shift mre_slice-scan-shift
-scan-shift: mre_slice-scan-shift
+.PHONY: scan-shift mre_slice-scan-shift mre_top-scan-shift
+scan-shift: mre_slice-scan-shift mre_top-scan-shift
 
 mre_slice-scan-shift: $(BUILD)/mre_slice/final/mre_slice.def
 	$(scan_shift) mre_slice
 	$(scan_shift) --selftest mre_slice
+
+mre_top-scan-shift: $(BUILD)/mre_top/final/mre_top.def $(BUILD)/mre_slice/final/mre_slice.def
+	$(scan_shift) mre_top
+	$(scan_shift) --selftest mre_top
+
+# The whole sign-off: both levels rebuilt to GDS and views, the sign-off
+# command on each, one at a time, and the project's own target scripts.
+# It takes hours and runs outside CI.
+.PHONY: signoff targets
+signoff:
+	$(MAKE) mre_slice-views
+	$(MAKE) mre_top-views mre_top-image
+	signoff run signoff/mre_slice.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/mre_slice
+	signoff run signoff/mre_top.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/mre_top
+	$(MAKE) targets
+
+targets: check routed scan-shift slvt-share mre_top-grid-check
+	$(reset_sim)

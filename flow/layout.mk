@@ -49,7 +49,7 @@ $(BUILD)/$(1)/eco.sum: $(call results,$(1))/5_2_route.odb FORCE
 	  $$(call layout_scripts,eco.tcl summary.tcl),$$(LAYOUT_DONT_USE) $$(pnr_flow_args) $$(PNR_ECO_HOLD_ARGS))
 
 $(call results,$(1))/5_route.odb: $(BUILD)/$(1)/eco.sum
-	rm -f $(call results,$(1))/5_3_fillcell.odb $(call reports,$(1))/5_2_eco_summary.rpt
+	rm -f $(call results,$(1))/5_3_fillcell.odb $(call reports,$(1))/5_2_eco_summary.rpt $(call reports,$(1))/5_2_eco_drc.rpt
 	$$(call orfs,$(1)) run RUN_SCRIPT=$$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco \
 	  ECO_HOLD_ARGS='$$(PNR_ECO_HOLD_ARGS)'
 	$$(call orfs,$(1)) do-5_route do-5_route.sdc

@@ -62,6 +62,14 @@ set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
+# a level's own balancing against its hardened blocks
+if {[env_var_exists_and_non_empty CTS_BALANCE_TCL]} {
+  source $::env(CTS_BALANCE_TCL)
+  set ::clock_tree_built 1
+  source $::env(LEVEL_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

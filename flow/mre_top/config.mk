@@ -92,6 +92,11 @@ export LEVEL_SDC = $(REPO_DIR)/constraints/mre_top.sdc
 # straps here, some went 10 um or more and stretched the tree's wires by
 # far more than the slices' drop fix is worth at the top.
 export CLOCK_CELLS_UNDER_STRAPS = 0
+
+# Each slice's clock pin is then delayed until the slice's registers meet
+# the top's on average, by the insertion delay that its timing model gives.
+export CTS_BALANCE_TCL = $(TOP_DIR)/slice_clocks.tcl
+export SLICE_SLOW_LIB
 export SKIP_REPORT_METRICS = 1
 
 # repair margins in ps

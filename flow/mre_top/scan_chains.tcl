@@ -1,5 +1,6 @@
 # The top's own scan flip-flops, stitched by place after global placement
-# into the chains on scan_in and scan_out 32 to 35. Each chain keeps to one
+# into the chains on scan_in and scan_out 32 to 35, recorded as chains 0 to
+# 3 from that first port. Each chain keeps to one
 # clock: reg_clk's registers take one chain and core_clk's the rest. A
 # domain's chains split its flip-flops into strips of equal count from west
 # to east, and each chain runs south along the west half of its strip and
@@ -117,7 +118,7 @@ foreach entry $chains {
     $shift_in disconnect
     $shift_in connect $net
     set net [[$inst findITerm QN] getNet]
-    puts $record "$index\t$position\t[$inst getName]"
+    puts $record "[expr {$index - $first_port}]\t$position\t[$inst getName]"
     incr position
   }
 

@@ -37,10 +37,11 @@ $(mre_top_RESULTS)/2_floorplan.odb: $(BUILD)/mre_top/outline.sum
 # Placement hooks rerun placement alone, and the later scripts nothing
 # before their own step.
 mre_top_PLACE_FILES += $(addprefix flow/mre_top/,place_post.tcl scan_chains.tcl)
-mre_top_LATER_FILES += $(addprefix flow/mre_top/,place_post.tcl scan_chains.tcl grt_pre.tcl image.tcl top.mk)
+mre_top_LATER_FILES += $(addprefix flow/mre_top/,place_post.tcl scan_chains.tcl grt_pre.tcl slice_clocks.tcl image.tcl top.mk)
 mre_top_GRT_FILES := flow/mre_top/grt_pre.tcl
+mre_top_CTS_FILES := flow/mre_top/slice_clocks.tcl
 
-.PHONY: mre_top-outline mre_top-bank-row mre_top-sources mre_top-grid-check mre_top-images
+.PHONY: mre_top-outline mre_top-bank-row mre_top-sources mre_top-grid-check mre_top-images mre_top-image
 
 # outline, slice origins and the wires past the bank row
 mre_top-outline: $(mre_top_SLICE_LEF)
@@ -70,5 +71,14 @@ doc/images/mre_top_placed.png: $(mre_top_DEF) flow/mre_top/image.tcl
 doc/images/mre_slice_placed.png: $(mre_top_SLICE_DEF) flow/mre_top/image.tcl
 	@mkdir -p $(@D)
 	IMAGE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(mre_slice_MACRO_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/mre_top/image.tcl
+	convert $@ -resize '800x>' -colors 32 $@
+
+# picture of the routed top, with the slices as their abstracts
+mre_top-image: doc/images/mre_top_routed.png
+
+doc/images/mre_top_routed.png: $(BUILD)/mre_top/final/mre_top.def flow/mre_top/image.tcl
+	@mkdir -p $(@D)
+	IMAGE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(mre_top_MACRO_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/mre_top/image.tcl
 	convert $@ -resize '800x>' -colors 32 $@
