@@ -31,18 +31,27 @@ module mre_copy_output (
   logic [ENTRY_W-1:0] slot0;
   logic [ENTRY_W-1:0] slot1;
   logic [ENTRY_W-1:0] incoming;
+  logic [511:0]       slot0_hdr;
+  logic [511:0]       slot1_hdr;
 
   logic       out_copy;
   logic       out_token;
   logic       out_end;
   logic [4:0] out_ctx;
   logic       copy_clk;
+  logic       slot0_clk;
+  logic       slot1_clk;
 
-  logic               accept;
-  logic               out_free;
-  logic               pop;
-  logic               next_valid;
-  logic [ENTRY_W-1:0] next_entry;
+  logic       accept;
+  logic       out_free;
+  logic       pop;
+  logic       fetch_pending;
+  logic       fetch_slot;
+  logic       fetch_in_slot0;
+  logic       fetch_in_slot1;
+  logic       slot0_load;
+  logic       slot1_load;
+  logic [511:0] slot0_next_hdr;
 
   assign incoming = {push_copy, push_end, push_ctx, push_desc};
 
@@ -54,30 +63,28 @@ module mre_copy_output (
   assign out_free = !out_copy || accept;
   assign pop = (count != 2'd0) && out_free;
 
-  // the header buffer is read for the entry that heads the queue next cycle,
-  // and again in every cycle it waits, because the macro output is valid for
-  // one cycle only
-  always_comb begin
-    next_valid = 1'b0;
-    next_entry = slot0;
-    case (count)
-      2'd0: begin
-        next_valid = push_valid;
-        next_entry = incoming;
-      end
-      2'd1: begin
-        next_valid = !pop || push_valid;
-        next_entry = pop ? incoming : slot0;
-      end
-      default: begin
-        next_valid = 1'b1;
-        next_entry = pop ? slot1 : slot0;
-      end
-    endcase
+  // The header buffer is read once, for an entry as it is pushed. Its macro
+  // output is valid for the next cycle only, so each slot holds the header
+  // once it has arrived. cp_ready then reaches only register enables, and
+  // never the macro's address.
+  assign header_read_valid = push_valid && push_copy;
+  assign header_read_ctx = push_ctx;
+
+  // where the entry whose header is on the macro output now stands
+  always_ff @(posedge clk) begin
+    if (rst_clear) begin
+      fetch_pending <= 1'b0;
+    end else begin
+      fetch_pending <= push_valid && push_copy;
+    end
   end
 
-  assign header_read_valid = next_valid && next_entry[ENTRY_W-1];
-  assign header_read_ctx = next_entry[132:128];
+  always_ff @(posedge clk) begin
+    fetch_slot <= !((count == 2'd0) || ((count == 2'd1) && pop));
+  end
+
+  assign fetch_in_slot0 = fetch_pending && !fetch_slot;
+  assign fetch_in_slot1 = fetch_pending && fetch_slot;
 
   // copy queue
   always_ff @(posedge clk) begin
@@ -97,6 +104,33 @@ module mre_copy_output (
     if (push_valid && (count == 2'd1) && !pop) begin
       slot1 <= incoming;
     end
+  end
+
+  // headers follow their entries through the slots
+  assign slot0_load = (fetch_in_slot0 && !pop) || (pop && (count == 2'd2));
+  assign slot1_load = fetch_in_slot1 && !pop;
+  assign slot0_next_hdr = (pop && !fetch_in_slot1) ? slot1_hdr : header_read_data;
+
+  mre_clock_gate u_slot0_gate (
+    .clk(clk),
+    .enable(slot0_load),
+    .scan_en(scan_en),
+    .gated_clk(slot0_clk)
+  );
+
+  mre_clock_gate u_slot1_gate (
+    .clk(clk),
+    .enable(slot1_load),
+    .scan_en(scan_en),
+    .gated_clk(slot1_clk)
+  );
+
+  always_ff @(posedge slot0_clk) begin
+    slot0_hdr <= slot0_next_hdr;
+  end
+
+  always_ff @(posedge slot1_clk) begin
+    slot1_hdr <= header_read_data;
   end
 
   // output register
@@ -128,7 +162,7 @@ module mre_copy_output (
   );
 
   always_ff @(posedge copy_clk) begin
-    cp_hdr <= header_read_data;
+    cp_hdr <= fetch_in_slot0 ? header_read_data : slot0_hdr;
     cp_desc <= slot0[127:0];
   end
 

@@ -272,17 +272,22 @@ module mre_walker_tb #(
   int checks_failed = 0;
   int copy_cycles [$];
 
-  // the copy register takes the header buffer only in the cycle after its read
-  bit         header_read_last = 1'b0;
-  bit [4:0]   header_ctx_last;
+  // the header buffer is read once for every copy entry, as it is pushed
+  int header_reads = 0;
+  int copy_pushes = 0;
 
   always @(posedge clk) begin
-    if (!rst_clear && u_walker.u_copy_output.pop && u_walker.u_copy_output.slot0[134]
-        && !(header_read_last && header_ctx_last == u_walker.u_copy_output.slot0[132:128])) begin
-      report($sformatf("cycle %0d: copy register loaded without a header read", cycle));
+    if (!rst_clear) begin
+      if (u_walker.header_read_valid) begin
+        header_reads++;
+      end
+      if (u_walker.u_copy_output.push_valid && u_walker.u_copy_output.push_copy) begin
+        copy_pushes++;
+        if (!u_walker.header_read_valid || u_walker.header_read_ctx != u_walker.u_copy_output.push_ctx) begin
+          report($sformatf("cycle %0d: copy entry pushed without its header read", cycle));
+        end
+      end
     end
-    header_read_last <= u_walker.header_read_valid;
-    header_ctx_last <= u_walker.header_read_ctx;
   end
 
   // output hold check
@@ -706,10 +711,10 @@ module mre_walker_tb #(
     int bound_cycles;
     packet_t packet;
 
-    // the kit model ORs writes into a row, so start from zero rows
+    // start from zero rows
     for (int row = 0; row < 256; row++) begin
-      u_walker.u_flood_list.u_even.u_macro.mem[row] = '0;
-      u_walker.u_flood_list.u_odd.u_macro.mem[row] = '0;
+      u_walker.u_flood_list.u_even.u_macro.rows[row] = '0;
+      u_walker.u_flood_list.u_odd.u_macro.rows[row] = '0;
     end
 
     wait_cycles(4);
