@@ -402,6 +402,8 @@ The top's take 30% of the period in the ``shift`` mode, which leaves a tenth for
 In the ``func`` mode they carry nothing, but the slices' timing models still time them, so they take 10% there and leave the rest to the wires across the die.
 The top's chain on bit 32 holds the ``reg_clk`` registers, so its ports count from ``reg_clk``.
 Minimum delays are 0 at both levels.
+A path between a slice and the top loses about 45 ps at either corner to the derates on the clock branches that the two levels do not share (some 450 ps of the top's tree and the slice's own 330 ps).
+The slice's layout therefore works to budgets 70 ps larger and minimum delays 50 ps earlier than these, and sign-off holds it to the figures in the table.
 
 Paths between the two clocks, and from the raw resets, are bounded to one ``core_clk`` period of delay (690 ps, and 10 ns in the ``shift`` mode, where ``scan_en`` also reaches the ``reg_clk`` flip-flops) rather than declared false.
 The data that crosses is held stable for longer than the synchronizer's latency.
