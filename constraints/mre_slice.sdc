@@ -29,32 +29,37 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# In the flow only, every port budget is 70 ps larger and every minimum
-# delay 50 ps earlier than sign-off's. A path between a slice and the top
-# loses about that much to the derates on the clock branches that the two
-# levels do not share, so the slice keeps it in hand for the top.
-set port_setup_margin [expr {$mode eq "flow" ? 70 : 0}]
-set port_hold_margin [expr {$mode eq "flow" ? -50 : 0}]
+# In the flow only, the budgets are larger and the minimum delays earlier
+# than sign-off's. A path between a slice and the top loses about 45 ps of
+# setup at the slow corner and 20 ps of hold at the fast one to the derates
+# on the clock branches that the two levels do not share. The south links
+# pass through the top without a register, so the slice keeps all of that
+# in hand there, and 20 ps of setup on the north links, whose top side the
+# top repairs itself. Hold bought at the fast corner costs about 2.5 times
+# as much at the slow one, so the hold margin is no larger.
+set south_setup_margin [expr {$mode eq "flow" ? 70 : 0}]
+set south_hold_margin [expr {$mode eq "flow" ? -20 : 0}]
+set north_setup_margin [expr {$mode eq "flow" ? 20 : 0}]
 
 # South links take the top's 275 ps plus 15 ps for the top's port buffer
 # and its straight wire to the slice edge.
 set south_budget 290
 set south_inputs [get_ports {hdr_valid hdr_data[*] hdr_meta[*] cp_ready}]
 set south_outputs [get_ports {hdr_ready cp_valid cp_hdr[*] cp_desc[*]}]
-set_input_delay {*}$outside -max [expr {$south_budget + $port_setup_margin}] $south_inputs
-set_input_delay {*}$outside -min $port_hold_margin $south_inputs
-set_output_delay {*}$outside -max [expr {$south_budget + $port_setup_margin}] $south_outputs
-set_output_delay {*}$outside -min $port_hold_margin $south_outputs
+set_input_delay {*}$outside -max [expr {$south_budget + $south_setup_margin}] $south_inputs
+set_input_delay {*}$outside -min $south_hold_margin $south_inputs
+set_output_delay {*}$outside -max [expr {$south_budget + $south_setup_margin}] $south_outputs
+set_output_delay {*}$outside -min $south_hold_margin $south_outputs
 
 # North links are registered on both sides, and each side takes 40% of
 # the period, which leaves a fifth for the wire between them.
 set north_budget [expr {0.4 * $core_period}]
 set north_inputs [get_ports {vtep_rsp_* seg_rsp_* tbl_valid tbl_op[*] tbl_addr[*] tbl_data[*]}]
 set north_outputs [get_ports {vtep_req_* seg_req_* tbl_done tbl_rdata[*] tbl_drained}]
-set_input_delay {*}$outside -max [expr {$north_budget + $port_setup_margin}] $north_inputs
-set_input_delay {*}$outside -min $port_hold_margin $north_inputs
-set_output_delay {*}$outside -max [expr {$north_budget + $port_setup_margin}] $north_outputs
-set_output_delay {*}$outside -min $port_hold_margin $north_outputs
+set_input_delay {*}$outside -max [expr {$north_budget + $north_setup_margin}] $north_inputs
+set_input_delay {*}$outside -min 0 $north_inputs
+set_output_delay {*}$outside -max [expr {$north_budget + $north_setup_margin}] $north_outputs
+set_output_delay {*}$outside -min 0 $north_outputs
 
 # scan ports
 set scan_inputs [get_ports {scan_en scan_in[*]}]

@@ -402,8 +402,9 @@ The top's take 30% of the period in the ``shift`` mode, which leaves a tenth for
 In the ``func`` mode they carry nothing, but the slices' timing models still time them, so they take 10% there and leave the rest to the wires across the die.
 The top's chain on bit 32 holds the ``reg_clk`` registers, so its ports count from ``reg_clk``.
 Minimum delays are 0 at both levels.
-A path between a slice and the top loses about 45 ps at either corner to the derates on the clock branches that the two levels do not share (some 450 ps of the top's tree and the slice's own 330 ps).
-The slice's layout therefore works to budgets 70 ps larger and minimum delays 50 ps earlier than these, and sign-off holds it to the figures in the table.
+A path between a slice and the top loses about 45 ps of setup at the slow corner and 20 ps of hold at the fast one to the derates on the clock branches that the two levels do not share (some 450 ps of the top's tree and the slice's own 330 ps).
+The south links pass through the top without a register, so the slice's layout works to south budgets 70 ps larger and south minimum delays 20 ps earlier than these, and to north budgets 20 ps larger, while sign-off holds it to the figures in the table.
+The hold margin stays small because hold bought at the fast corner costs about 2.5 times as much delay at the slow one.
 
 Paths between the two clocks, and from the raw resets, are bounded to one ``core_clk`` period of delay (690 ps, and 10 ns in the ``shift`` mode, where ``scan_en`` also reaches the ``reg_clk`` flip-flops) rather than declared false.
 The data that crosses is held stable for longer than the synchronizer's latency.

@@ -41,6 +41,8 @@ module mre_copy_output (
   logic       copy_clk;
   logic       slot0_clk;
   logic       slot1_clk;
+  logic       slot0_hdr_clk;
+  logic       slot1_hdr_clk;
 
   logic       accept;
   logic       out_free;
@@ -49,9 +51,10 @@ module mre_copy_output (
   logic       fetch_slot;
   logic       fetch_in_slot0;
   logic       fetch_in_slot1;
-  logic       slot0_load;
-  logic       slot1_load;
-  logic [511:0] slot0_next_hdr;
+  logic       slot0_entry_load;
+  logic       slot1_entry_load;
+  logic       slot0_hdr_load;
+  logic       slot1_hdr_load;
 
   assign incoming = {push_copy, push_end, push_ctx, push_desc};
 
@@ -95,41 +98,57 @@ module mre_copy_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_valid && ((count == 2'd0) || ((count == 2'd1) && pop))) begin
-      slot0 <= incoming;
-    end else if (pop && (count == 2'd2)) begin
-      slot0 <= slot1;
-    end
-    if (push_valid && (count == 2'd1) && !pop) begin
-      slot1 <= incoming;
-    end
-  end
-
-  // headers follow their entries through the slots
-  assign slot0_load = (fetch_in_slot0 && !pop) || (pop && (count == 2'd2));
-  assign slot1_load = fetch_in_slot1 && !pop;
-  assign slot0_next_hdr = (pop && !fetch_in_slot1) ? slot1_hdr : header_read_data;
+  // Every register that pop loads sits behind a clock gate, and its data
+  // select follows registered state alone, so cp_ready reaches the gates'
+  // enables and not the data pins.
+  assign slot0_entry_load = (push_valid && ((count == 2'd0) || ((count == 2'd1) && pop))) || (pop && (count == 2'd2));
+  assign slot1_entry_load = push_valid && (count == 2'd1) && !pop;
+  assign slot0_hdr_load = (fetch_in_slot0 && !pop) || (pop && (count == 2'd2));
+  assign slot1_hdr_load = fetch_in_slot1 && !pop;
 
   mre_clock_gate u_slot0_gate (
     .clk(clk),
-    .enable(slot0_load),
+    .enable(slot0_entry_load),
     .scan_en(scan_en),
     .gated_clk(slot0_clk)
   );
 
   mre_clock_gate u_slot1_gate (
     .clk(clk),
-    .enable(slot1_load),
+    .enable(slot1_entry_load),
     .scan_en(scan_en),
     .gated_clk(slot1_clk)
   );
 
+  mre_clock_gate u_slot0_hdr_gate (
+    .clk(clk),
+    .enable(slot0_hdr_load),
+    .scan_en(scan_en),
+    .gated_clk(slot0_hdr_clk)
+  );
+
+  mre_clock_gate u_slot1_hdr_gate (
+    .clk(clk),
+    .enable(slot1_hdr_load),
+    .scan_en(scan_en),
+    .gated_clk(slot1_hdr_clk)
+  );
+
+  // a full queue moves slot1 up, otherwise the pushed entry comes in
   always_ff @(posedge slot0_clk) begin
-    slot0_hdr <= slot0_next_hdr;
+    slot0 <= (count == 2'd2) ? slot1 : incoming;
   end
 
   always_ff @(posedge slot1_clk) begin
+    slot1 <= incoming;
+  end
+
+  // headers follow their entries through the slots
+  always_ff @(posedge slot0_hdr_clk) begin
+    slot0_hdr <= fetch_pending ? header_read_data : slot1_hdr;
+  end
+
+  always_ff @(posedge slot1_hdr_clk) begin
     slot1_hdr <= header_read_data;
   end
 
