@@ -64,3 +64,37 @@ sdc = ["constraints/mre_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mre_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flip-flops are swapped for scan flip-flops after the floorplan and stitched after placement into the chains on bits 32 to 35"
+
+# each raw reset is asserted asynchronously and released through a synchronizer of its own clock
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "core_rst_n reaches the two asynchronous-reset flops of u_core_reset and the slices' own reset pins, reg_rst_n those of u_reg_reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_level"]
+reason = "the register port's request level enters core_clk through u_register_port.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.core_ack_level"]
+gated_by = ["u_core_reset.*"]
+reason = "the core's acknowledge level enters reg_clk through u_register_port.u_ack_sync, held low while the core's ports are closed by its reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_*"]
+reason = "address, write flag and data are held from a request until its acknowledge, and the core takes them only after the request level has passed u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_table_writer.access_rdata*"]
+reason = "read data is held by the core from its acknowledge until the next request, and the register port takes it only after the acknowledge level has passed u_ack_sync"
