@@ -31,3 +31,9 @@ reset_sim = tools/reset_sim.sh
 
 # scan shift simulation of a routed level
 scan_shift = tools/scan_shift.sh
+
+# equivalence of a level's final netlist with its RTL
+EQUIV_THREADS := 4
+EQUIV_WALL_S := 1800
+EQUIV_MEMORY_GB := 12
+equiv_check = tools/equiv.sh
