@@ -134,6 +134,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # stages after placement
 LAYOUT_LEVELS := mre_slice mre_top
 include flow/layout.mk
+include flow/equiv.mk
 
 floorplan: $(foreach level,$(LEVELS),$(if $(wildcard flow/$(level)/config.mk),$(level)-floorplan))
 place: $(foreach level,$(LEVELS),$(if $(wildcard flow/$(level)/config.mk),$(level)-place))
