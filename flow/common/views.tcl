@@ -7,11 +7,14 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # The constraints are read without the port drivers, because
-# write_timing_model would count the driving cell into every arc.
+# write_timing_model would count the driving cell into every arc, and
+# without the derates, because the level above applies its own to the
+# model's arcs.
 set source [open $::env(LEVEL_SDC)]
 set text [read $source]
 close $source
 regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
+regsub -all -line {^\s*set_timing_derate\s.*$} $text {} text
 set views_sdc $::env(RESULTS_DIR)/views.sdc
 set target [open $views_sdc w]
 puts -nonewline $target $text

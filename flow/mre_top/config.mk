@@ -105,8 +105,10 @@ export HOLD_SLACK_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
 
 # global routing
+# Long wires that miss setup go to the layers of least resistance.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_pre.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/grt_post.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_post.tcl
+export ENABLE_RESISTANCE_AWARE = 1
 
 # final database and GDS, with the slice's own GDS merged in; the banks
 # have no layout of their own

@@ -5,3 +5,7 @@
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.1
+
+# The tree spans the die, so its wires stay on M5 to M7, as its estimate
+# after clock tree synthesis assumed.
+set_routing_layers -clock M5-M7 -signal M2-M7

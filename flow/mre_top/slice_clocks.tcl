@@ -8,6 +8,12 @@ namespace eval slice_clocks {
   variable buffer_cell BUFx4_ASAP7_75t_R
   variable model_slew 30.0
 
+  # placement estimates after the tree, the global route's wires after it
+  variable estimate
+  if {![info exists estimate]} {
+    set estimate -placement
+  }
+
   # mean of the model's shortest and longest rising clock tree paths at the
   # given input slew, in the library's unit (ps)
   proc model_insertion {lib_file pin_name slew} {
@@ -66,6 +72,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set pin [get_pins $name/core_clk]
   set added 0
+  set first [llength [lsearch -all -glob [lmap cell [$block getInsts] {$cell getName}] ${name}_clock_delay*]]
   set before [slice_clocks::pin_arrival $pin slow]
   for {set round 0} {$round < 8} {incr round} {
     set gap [expr {$target - [slice_clocks::pin_arrival $pin slow] - $insertion}]
@@ -73,9 +80,9 @@ foreach inst [$block getInsts] {
       break
     }
     insert_buffer -load_pins $pin -buffer_cell $slice_clocks::buffer_cell \
-      -buffer_name ${name}_clock_delay$round -net_name ${name}_clock_delay
+      -buffer_name ${name}_clock_delay[expr {$first + $round}] -net_name ${name}_clock_delay
     [[$inst findITerm core_clk] getNet] setSigType CLOCK
-    estimate_parasitics -placement
+    estimate_parasitics $slice_clocks::estimate
     incr added
   }
   utl::info FLW 985 [format "%s: clock pin at %.1f ps, %d buffers, now %.1f ps, registers %.1f ps from the top's mean" \
