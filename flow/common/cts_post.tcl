@@ -48,8 +48,24 @@ foreach pin $::sram_clock_pins {
     }
   }
   $iterm connect $nearest
+  dict set ::sram_leaves $nearest 1
   utl::info FLW 942 [format "%s/%s on %s, %.1f um from its driver" [$inst getName] $name \
     [$nearest getName] [expr {$best / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+}
+
+# An SRAM clock pin weighs as much as a few dozen flip-flops, and the tree
+# sized the leaf buffer before the pin was there: one such leaf reached
+# 186 ps of slew at the typical corner. Each leaf that takes SRAM pins gets
+# a strong buffer.
+set leaf_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+if {[info exists ::sram_leaves]} {
+  foreach net [dict keys $::sram_leaves] {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      utl::info FLW 943 "[$driver getName]: [[$driver getMaster] getName] to [$leaf_buffer getName] for its SRAM clock pins"
+      $driver swapMaster $leaf_buffer
+    }
+  }
 }
 if {![env_var_equals CLOCK_CELLS_UNDER_STRAPS 0]} {
   clock_cells::on_straps 1
