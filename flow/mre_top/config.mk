@@ -105,17 +105,15 @@ export HOLD_SLACK_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
 
 # global routing
-# Long wires that miss setup go to the layers of least resistance.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_post.tcl
-export ENABLE_RESISTANCE_AWARE = 1
 
-# final database and GDS, with the slice's own GDS merged in; the banks
-# have no layout of their own
+# final database and GDS, with the slice's own GDS merged in; the SRAMs of
+# both levels have no layout of their own
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final_post.tcl
 export ADDITIONAL_GDS = $(REPO_DIR)/build/mre_slice/final/mre_slice.gds
-export GDS_ALLOW_EMPTY = fakeram.*
+export GDS_ALLOW_EMPTY = fakeram.*|ram_1r1w_64x256
 
 # timing models, one corner a session
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(BANK_LIBS) $(SLICE_TYPICAL_LIB)

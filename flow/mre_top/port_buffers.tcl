@@ -1,5 +1,6 @@
 namespace eval top_ports {
-  variable buffer_cell BUFx2_ASAP7_75t_R
+  # the driver that the slice's constraints assume at its pins
+  variable buffer_cell BUFx4_ASAP7_75t_R
 
   # free stretches [low high) of a row, in database units, around the
   # fixed cells in it (taps and end caps)
