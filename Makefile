@@ -135,6 +135,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 LAYOUT_LEVELS := mre_slice mre_top
 include flow/layout.mk
 include flow/equiv.mk
+include flow/checks.mk
 
 floorplan: $(foreach level,$(LEVELS),$(if $(wildcard flow/$(level)/config.mk),$(level)-floorplan))
 place: $(foreach level,$(LEVELS),$(if $(wildcard flow/$(level)/config.mk),$(level)-place))
@@ -160,7 +161,7 @@ FORCE:
 SIGNOFF_THREADS := 8
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants,goals
 
-.PHONY: ci ci-tests ci-function ci-flow ci-checks ci-early slvt-share placed-timing routed
+.PHONY: ci ci-tests ci-function ci-flow ci-checks ci-early slvt-share placed-timing routed equiv
 # Each part is a make of its own, so that the parts after the slice's flow
 # find its views when the top's file lists are read.
 ci:
@@ -187,7 +188,8 @@ ci-flow:
 	$(MAKE) mre_slice-views
 	$(MAKE) mre_top-final
 
-ci-checks: check check-test mre_top-grid-check slvt-share placed-timing routed scan-shift
+ci-checks: check check-test mre_top-grid-check slvt-share placed-timing routed scan-shift equiv equiv-selftest \
+  utilization
 
 ci-early: early
 
@@ -197,6 +199,8 @@ slvt-share: mre_slice-views $(BUILD)/mre_top/placed.def
 placed-timing: $(BUILD)/mre_slice/placed.def $(BUILD)/mre_top/placed.def
 	python3 scripts/check_placed_timing.py --level mre_slice --report $(call reports,mre_slice)/3_timing.rpt
 	python3 scripts/check_placed_timing.py --level mre_top --report $(call reports,mre_top)/3_timing.rpt
+
+equiv: $(foreach level,$(LAYOUT_LEVELS),$(level)-equiv)
 
 # final slack and router DRC of each routed level, against the pending list;
 # the ECO's route is the last one where the ECO ran
@@ -233,5 +237,5 @@ signoff:
 	signoff run signoff/mre_top.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/mre_top
 	$(MAKE) targets
 
-targets: check routed scan-shift slvt-share mre_top-grid-check
+targets: check routed scan-shift slvt-share mre_top-grid-check equiv utilization flat-timing ir-maps
 	$(reset_sim)

@@ -1,0 +1,154 @@
+set top_module mre_top
+set slice_module mre_slice
+set out [open $::env(FLAT_REPORT) w]
+fconfigure $out -buffering line
+puts $out "mode $::env(FLAT_MODE)"
+puts $out "corner $::env(FLAT_CORNER)"
+
+# libraries and netlists
+suppress_msg 1212
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(FLAT_TOP_NETLIST)
+read_verilog $::env(FLAT_SLICE_NETLIST)
+link_design $top_module
+puts $out "leaf instances [sta::network_leaf_instance_count]"
+
+# leaf cells that have no timing model
+set unmodelled {}
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+  if {[get_property $cell liberty_cell] eq "NULL"} {
+    dict incr unmodelled [get_property $cell ref_name]
+  }
+}
+dict for {name count} $unmodelled {
+  puts $out "unmodelled $name $count"
+}
+
+# parasitics, the slice's once for each of its instances
+set slices [get_cells -filter "ref_name == $slice_module" *]
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  puts $out "spef top $::env(FLAT_TOP_SPEF)"
+} else {
+  puts $out "spef top none"
+}
+foreach slice $slices {
+  read_spef -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF)
+  puts $out "spef [get_full_name $slice] $::env(FLAT_SLICE_SPEF)"
+}
+
+# Drivers without parasitics. An output that drives nothing and a tie cell's
+# constant are left out, and so is every top-level net while the top has no
+# SPEF, which only a development run allows.
+proc level_of {name slices} {
+  foreach slice $slices {
+    set prefix "[get_full_name $slice]/"
+    if {[string first $prefix $name] == 0 && [string first / $name [string length $prefix]] > 0} {
+      return slice
+    }
+  }
+  return top
+}
+
+proc load_count {pin} {
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    set term [$pin term]
+    if {$term eq "NULL"} {
+      return 0
+    }
+    set net [$term net]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  set count 0
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {![$other is_hierarchical] && [$other is_load]} {
+      incr count
+    }
+  }
+  $pins finish
+  return $count
+}
+
+with_output_to_variable text {
+  report_parasitic_annotation -report_unannotated
+}
+set kind whole
+set missing {}
+foreach line [split $text \n] {
+  if {[regexp {^Found \d+ partially} $line]} {
+    set kind partial
+  } elseif {[regexp {^Found } $line] || [string trim $line] eq ""} {
+    continue
+  } elseif {[string match "  *" $line]} {
+    dict lappend missing $driver [string trim $line]
+  } else {
+    set driver [string trim $line]
+    dict set missing $driver {}
+    set kinds($driver) $kind
+  }
+}
+
+set excluded {}
+set unannotated {}
+set no_top_spef [expr {$::env(FLAT_TOP_SPEF) eq ""}]
+dict for {driver loads} $missing {
+  set pin [sta::find_pin $driver]
+  set sides [lsort -unique [lmap name [linsert $loads 0 $driver] { level_of $name $slices }]]
+  if {$no_top_spef && "top" in $sides} {
+    dict lappend excluded top_without_spef $driver
+  } elseif {$pin ne "NULL" && $kinds($driver) eq "whole" && [load_count $pin] == 0} {
+    dict lappend excluded no_load $driver
+  } elseif {$pin ne "NULL" && ![$pin is_top_level_port]
+            && [regexp {^TIE(HI|LO)} [get_property [$pin instance] ref_name]]} {
+    dict lappend excluded tie $driver
+  } else {
+    lappend unannotated "$kinds($driver) $driver"
+  }
+}
+foreach reason {no_load tie top_without_spef} {
+  set drivers [expr {[dict exists $excluded $reason] ? [dict get $excluded $reason] : {}}]
+  puts $out "excluded $reason [llength $drivers] [lrange $drivers 0 2]"
+}
+puts $out "unannotated [llength $unannotated]"
+foreach entry [lrange $unannotated 0 49] {
+  puts $out "unannotated_driver $entry"
+}
+
+# mode, with the clocks propagated as after the tree
+set ::clock_tree_built 1
+source $::env(FLAT_SDC)
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+foreach name [array names ::clock_arrival::chosen] {
+  puts $out "reference [lindex [split $name ,] 0] [lindex [split $name ,] 1]"
+}
+
+# slack, for setup (max) and hold (min)
+proc record {command} {
+  with_output_to_variable text $command
+  puts $::out $text
+}
+foreach side {max min} {
+  record [list report_worst_slack -$side -digits 2]
+  record [list report_tns -$side -digits 2]
+  puts $out "failing $side [sta::endpoint_violation_count $side]"
+}
+foreach side {max min} {
+  puts $out "paths $side"
+  record [list report_checks -path_delay $side -group_path_count 10 -sort_by_slack -format summary]
+}
+puts $out end
+close $out
