@@ -18,3 +18,4 @@ doc/images/mre_slice_routed.png: $(BUILD)/mre_slice/final/mre_slice.def flow/mre
 	@mkdir -p $(@D)
 	IMAGE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(mre_slice_MACRO_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/mre_slice/image.tcl
+	convert $@ -resize '600x>' -colors 64 $@
