@@ -51,9 +51,21 @@ if ((selftest)); then
   netlist=$run/$level.v
 fi
 
-# testbench includes and cell models
+# testbench includes and cell models; at the top the slices' chains are
+# shifted through the top's ports as well
+block_chains=()
+if [[ $level == mre_top ]]; then
+  slice_chains=$root/build/mre_slice/final/scan_chains.tsv
+  if [[ ! -f $slice_chains ]]; then
+    echo "FAIL: $slice_chains is missing"
+    exit 1
+  fi
+  for slice in 0 1 2 3; do
+    block_chains+=(--block-chains "$slice_chains" $((8 * slice)))
+  done
+fi
 python3 scripts/scan_shift_setup.py includes --level "$level" --netlist "$netlist" \
-  --chains "$chains" --port-base "$port_base" --out "$run" || exit 1
+  --chains "$chains" --port-base "$port_base" "${block_chains[@]}" --out "$run" || exit 1
 python3 scripts/scan_shift_setup.py vt-cells --models "$models" --out "$run/vt_cells.v" > /dev/null || exit 1
 
 # file list
@@ -83,7 +95,7 @@ elapsed=$((SECONDS - start))
 grep -E '^(PASS|FAIL)' "$run/sim.log"
 passed=$(grep -c '^PASS chain' "$run/sim.log")
 failed=$(grep -c '^FAIL chain' "$run/sim.log")
-expected=$(tail -n +2 "$chains" | cut -f 1 | sort -u | wc -l)
+expected=$(cat "$run/chain_count")
 echo "simulation: exit $status, $elapsed s, log $run/sim.log"
 
 if ((!selftest)); then
@@ -95,10 +107,11 @@ if ((!selftest)); then
   exit 1
 fi
 
+broken_bit=$((port_base + broken_chain))
 if [[ $status -ne 0 && $failed -eq 1 && $passed -eq $((expected - 1)) ]] &&
-   grep -q "^FAIL chain $broken_chain:" "$run/sim.log"; then
-  echo "PASS: selftest, the broken chain $broken_chain of $level fails"
+   grep -q "^FAIL chain $broken_bit:" "$run/sim.log"; then
+  echo "PASS: selftest, the broken chain on scan bit $broken_bit of $level fails"
   exit 0
 fi
-echo "FAIL: selftest, the broken chain $broken_chain of $level was not reported alone"
+echo "FAIL: selftest, the broken chain on scan bit $broken_bit of $level was not reported alone"
 exit 1
