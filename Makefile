@@ -193,8 +193,8 @@ ci-checks: check check-test mre_top-grid-check slvt-share placed-timing routed s
 
 ci-early: early
 
-slvt-share: mre_slice-views $(BUILD)/mre_top/placed.def
-	python3 scripts/slvt_share.py $(BUILD)/mre_top/synth/mre_top.v $(BUILD)/mre_slice/final/mre_slice.v
+slvt-share: $(BUILD)/mre_slice/final/mre_slice.def $(BUILD)/mre_top/final/mre_top.def
+	python3 scripts/slvt_share.py $(BUILD)/mre_top/final/mre_top.v $(BUILD)/mre_slice/final/mre_slice.v
 
 placed-timing: $(BUILD)/mre_slice/placed.def $(BUILD)/mre_top/placed.def
 	python3 scripts/check_placed_timing.py --level mre_slice --report $(call reports,mre_slice)/3_timing.rpt

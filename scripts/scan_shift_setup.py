@@ -47,22 +47,32 @@ def read_ports(netlist, module):
 
 
 def write_includes(arguments):
-    chains = read_chains(arguments.chains)
+    # chains by the scan bit that they use, the level's own and those of
+    # the blocks that it places
+    lengths_by_bit = {}
+    sources = [(arguments.chains, arguments.port_base)]
+    sources += [(path, int(base)) for path, base in arguments.block_chains or []]
+    for path, base in sources:
+        for chain, flops in read_chains(path).items():
+            if base + chain in lengths_by_bit:
+                sys.exit(f"two chains on scan bit {base + chain}")
+            lengths_by_bit[base + chain] = len(flops)
     ports = read_ports(arguments.netlist, arguments.level)
     widths = {name: width for _, name, width in ports}
     scan_width = int(re.match(r"\[(\d+):0\]", widths["scan_in"]).group(1)) + 1
-    bits = [arguments.port_base + chain for chain in chains]
+    bits = sorted(lengths_by_bit)
     if max(bits) >= scan_width:
         sys.exit(f"chain on scan_in[{max(bits)}], but the port has {scan_width} bits")
 
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-    lengths = [len(flops) for flops in chains.values()]
+    lengths = [lengths_by_bit[bit] for bit in bits]
+    (out / "chain_count").write_text(f"{len(bits)}\n")
     with open(out / "scan_shift_chains.svh", "w") as table:
         table.write(f"localparam int SCAN_WIDTH = {scan_width};\n")
-        table.write(f"localparam int CHAINS = {len(chains)};\n")
+        table.write(f"localparam int CHAINS = {len(bits)};\n")
         table.write(f"localparam int LONGEST = {max(lengths)};\n")
-        table.write(f"localparam int CHAIN_ID [CHAINS] = '{{{', '.join(map(str, chains))}}};\n")
+        table.write(f"localparam int CHAIN_ID [CHAINS] = '{{{', '.join(map(str, bits))}}};\n")
         table.write(f"localparam int CHAIN_BIT [CHAINS] = '{{{', '.join(map(str, bits))}}};\n")
         table.write(f"localparam int CHAIN_LENGTH [CHAINS] = '{{{', '.join(map(str, lengths))}}};\n")
 
@@ -164,6 +174,8 @@ def main():
     includes.add_argument("--netlist", required=True)
     includes.add_argument("--chains", required=True)
     includes.add_argument("--port-base", type=int, default=0)
+    includes.add_argument("--block-chains", nargs=2, action="append", metavar=("CHAINS", "BASE"),
+                          help="chain table of a placed block whose chains start at scan bit BASE")
     includes.add_argument("--out", required=True)
     includes.set_defaults(run=write_includes)
 
