@@ -164,10 +164,13 @@ SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants,goals
 .PHONY: ci ci-tests ci-function ci-flow ci-checks ci-early slvt-share placed-timing routed equiv
 # Each part is a make of its own, so that the parts after the slice's flow
 # find its views when the top's file lists are read.
+# The function checks read only the RTL, so they run beside the flow.
 ci:
 	$(MAKE) ci-tests
-	$(MAKE) ci-flow
-	$(MAKE) ci-function
+	@mkdir -p $(BUILD)
+	{ $(MAKE) ci-function > $(BUILD)/ci-function.log 2>&1; echo $$? > $(BUILD)/ci-function.status; } & \
+	  $(MAKE) ci-flow; flow=$$?; wait; cat $(BUILD)/ci-function.log; \
+	  test $$flow -eq 0 && test "$$(cat $(BUILD)/ci-function.status)" = 0
 	$(MAKE) ci-checks
 	$(MAKE) ci-early
 
