@@ -270,16 +270,16 @@ Cells and area
      - Macros
      - Outline
    * - ``mre_slice`` at 20 contexts
-     - 32,517 synthesized (11,826 registers), 38,129 placed, 45,265 routed and 3,997 taps
+     - 35,620 synthesized (12,852 registers), 50,202 routed and 3,997 taps
      - 8, 11,540 um2
-     - 150.012 x 212.22 um (770 rows), 64% utilized
+     - 150.012 x 212.22 um (770 rows), 65.7% utilized
    * - ``mre_top``
-     - 34,125 placed, 7,302 of them port buffers
-     - 8, 9,030 um2
-     - 625.212 x 312.66 um
+     - 22,110 synthesized (4,889 registers), 39,966 routed (7,340 port buffers) and 9,415 taps
+     - 8, 9,030 um2, and the four slices
+     - 625.212 x 312.66 um, 72.9% utilized
 
-The slice's figures are from Slice, first routed layout, and the top's from Top, first placement.
-The design as placed is therefore about 4 x 45,000 + 34,000 = 215,000 cells, below the plan's 280,000 even at the largest allowed ``CONTEXTS``.
+The figures are from Slice, second routed layout, and Top, first routed layout; utilization counts cells, taps and macros over the core.
+The routed design is therefore 4 x 49,693 + 39,966 = 238,738 cells in the final netlists, below the plan's 280,000 even at the largest allowed ``CONTEXTS``.
 Both levels stay well under the 110,000 cells that one sign-off run can take on this machine.
 
 Floorplan
@@ -293,7 +293,7 @@ The slice is 150.012 um wide, the width that its 1,796 south pins need (see Sout
 Its first floorplan, at 62% utilization counted with the macros and 16 contexts, was 197.1 um high (Slice, first synthesis and placement).
 At 20 contexts the first global route overflowed over the header-buffer macros, which the 512 bits of header-buffer data must cross on M6 alone.
 The header buffers were therefore moved north, and the outline was made 56 rows taller.
-The routed slice is 150.012 x 212.22 um and 64% utilized (Slice, first routed layout).
+The routed slice is 150.012 x 212.22 um and 65.7% utilized (Slice, second routed layout).
 
 The four slices stand in one row along the south edge in the R0 orientation only, since mirroring would reverse their pin order.
 Slice origins lie on multiples of 10.8 um, the strap step of the grid, which is also a multiple of the site width and of the south pin layers' tracks.
@@ -425,22 +425,32 @@ The SRAM macros, whose views are typical only, take a derate of 10%, twice that 
    * - Level and stage
      - Slack
      - Run
-   * - ``mre_slice``, routed, setup at SS
-     - +5.7 ps
-     - Slice, first routed layout
+   * - ``mre_slice``, routed, setup at SS, with the layout's port margins
+     - +3.7 ps
+     - Slice, second routed layout
    * - ``mre_slice``, routed, hold at FF
-     - +1.7 ps
-     - Slice, first routed layout
-   * - ``mre_top``, placed with ideal clocks, setup at SS
-     - +8.3 ps
-     - Top, first placement
+     - +8.1 ps
+     - Slice, second routed layout
+   * - ``mre_top``, routed, setup at SS, slices by their timing models
+     - +29.5 ps
+     - Top, first routed layout
+   * - ``mre_top``, routed, hold at FF
+     - +6.8 ps
+     - Top, first routed layout
+   * - both levels flat, setup at SS, ``func``
+     - -23.7 ps
+     - Top, first routed layout (``make flat-timing``)
+   * - both levels flat, hold at FF
+     - +6.8 ps
+     - Top, first routed layout (``make flat-timing``)
 
 Every path to or from an SRAM macro is timed with the kit's typical-only views or the generated two-port view, so these slacks are estimates.
-Shift mode has not been timed after routing.
+The ``shift`` mode is met at both levels, with more than 5 ns of setup slack.
+Read flat, 151 header feed-through ends into slice 0 miss setup by up to 23.7 ps, which the top's own timing by the slice's model does not show.
 
 At most 32% of cells may be SLVT.
 RVT and LVT are the default, and SLVT is used on critical paths only.
-The routed slice has 3.3% SLVT cells (Slice, first routed layout).
+The routed slice has 5.6% SLVT cells, the routed top 15.0%, and the whole design 7.2% (``make slvt-share`` on the final netlists).
 
 Clock trees
 -----------
@@ -462,7 +472,7 @@ Scan
 Every flip-flop is a scan flip-flop on a chain of its own clock domain, except the two flip-flops of each reset synchronizer (``mre_reset_sync``) that have asynchronous resets, which stay off the chains.
 Flip-flops are swapped to ``SDFH`` cells after the floorplan and stitched by location after global placement.
 Each slice has 8 chains and the top 4 of its own, 36 in all, which are the bits of ``scan_in`` and ``scan_out``.
-A slice's 8 chains hold 1,478 flip-flops each, its 11,826 registers less the two of its reset synchronizer (Slice, first routed layout).
+A slice's 8 chains hold 1,606 or 1,607 flip-flops, and the top's four 87 (``reg_clk``) and 1,599 to 1,600 (Slice, second routed layout, and Top, first routed layout).
 The ``SDFH`` output is inverted, so a chain of odd length inverts from ``scan_in`` to ``scan_out``.
 A chain never mixes clock domains, so the ``reg_clk`` flip-flops of the register port take one of the top's four chains, on bit 32, and the ``core_clk`` flip-flops the other three.
 The RTL connects the slices' chains to ``scan_out[31:0]`` and drives the rest of ``scan_out`` to 0, and the top's own chains exist only in the netlist.

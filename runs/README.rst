@@ -69,22 +69,86 @@ figures use ideal clocks. Each record gives the paths, causes and fixes.
      - 625.212 x 312.66 um
      - Top, first placement
 
-Residence per level change (R2): one-copy packets start every 1.102 cycles at
-20 contexts, a residence of 22.0 cycles against 24 (Testbench, coverage and
-mutants). The whole design as placed is about 4 x 45,265 + 34,125, or 215,000
-cells, against the plan's 280,000.
+   * - second route
+     - ``mre_slice``
+     - 20
+     - routed, ECO, GDS and views
+     - 35,620 synthesized, 50,202 routed
+     - +3.7 (flow, with 70 ps port margins)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 150.012 x 212.22 um, 65.7%
+     - Slice, second routed layout
+   * - first route
+     - ``mre_top``
+     - 20
+     - routed, GDS and views
+     - 22,110 synthesized, 39,966 routed
+     - +29.5
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 625.212 x 312.66 um, 72.9%
+     - Top, first routed layout
+   * - flat timing
+     - both
+     - 20
+     - top with four slice netlists and SPEFs
+     - 238,738
+     - -23.7 (func)
+     - -882.6
+     - +6.8
+     -
+     -
+     -
+     - Top, first routed layout
 
-Sign-off's early checks (lock, taps, exceptions, constrained, sdc) pass on
-both placed levels, and its function checks (design, bench, coverage,
-mutants, goals) pass at both levels, in the same form as the CI target runs
-them.
+Residence per level change (R2): the VTEP round trip took a sixth cycle
+(Top, first routed layout), and one-copy packets now start every 1.151 cycles
+at 20 contexts, a residence of 23.0 cycles against 24 (Testbench, coverage and
+mutants, rerun by sign-off's bench). The routed design is 4 x 49,693 +
+39,966 = 238,738 cells (final netlists), against the plan's 280,000.
 
-The first whole sign-off run of the slice (on the layout of "Slice, first
-routed layout") passed lock, design, bench, coverage, mutants, placement,
-size, grid, rtl, equiv, lvs, parasitics, electrical, slack, corners, macros
-and routing. It failed structure (227 unread input bits not yet listed),
-crossings (the raw reset had no entry; it has one now), gatesim on the final
-netlist and power and ir behind it (a bench race with the clock tree), and
-its timing audit (sdc, constrained, exceptions, clocks) ran past its
-time-out. The bench race is fixed, and the power and drop checks have since
-run (Slice, first power and drop analysis); the drop misses its limit.
+Utilization, counted as the floorplan is sized (cells, taps and macros over
+the core), is 65.7% in the routed slice and 72.9% at the routed top, where
+the slices count as macros; standard cells alone take 51.1% and 9.6% of the
+rows that the macros leave (``make utilization``).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b00e83d``, after the changes that the top's
+first layout called for (the VTEP request register at the top and the copy
+queue's held headers in the slice). Every later RTL change must name the
+report, review finding or failing test that calls for it.
+
+At the partitions' starting utilization of 62%, counted with the macros, the
+routed slice's cells, taps and macros (19,900 um2) need a core of 32,097
+um2. Keeping the width that the south pins set, that is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - outline
+   * - slice die
+     - 150.012 x 224.64 um
+   * - slice core
+     - 145.692 x 220.32 um, from (2.16, 2.16), 816 rows
+   * - top die
+     - 625.212 x 312.66 um
+   * - top core
+     - 624.132 x 311.58 um, from (0.54, 0.54)
+   * - slice origins
+     - (10.8, 5.4), (162, 5.4), (313.2, 5.4), (464.4, 5.4) um
+   * - top north band
+     - 82.62 um
+
+The top's outline stays as it is, because its height is set by the slices
+and a north band that is wider than the banks and their channels need; the
+band narrows from 95.04 to 82.62 um. The layouts recorded here use the
+slice's present 150.012 x 212.22 um.
+

@@ -10,24 +10,24 @@ state allow. The slices share a source-VTEP table and a segment table at the top
 The design is built in ASAP7 for 1.45 GHz at the slow corner: the slice is
 hardened once and placed four times, with 40 SRAM macros in all.
 
-![The top level after placement: four slices along the south edge, the eight banks in the north band](doc/images/mre_top_placed.png)
+![The routed top level: four slices along the south edge, the eight banks in the north band](doc/images/mre_top_routed.png)
 
-The design is **not signed off**. The slice is routed, and its first whole
-sign-off run passed lvs, drc, equiv, rtl, routing, slack, electrical, bench,
-coverage and mutants. The top is placed with setup met but still overflows by
-23 tracks at the bank row in global routing, so it has no routed database
-yet. Every open item stands in `signoff/pending` with its figure.
+The design is **not signed off**. Both levels are routed to GDS with no
+router violation, and the RTL is frozen (see below). Each level has had a
+whole sign-off run, recorded in `runs/signoff.csv` with its verdict in
+`runs/README.rst`; every item that fails stands in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, slice | met at SS with OCV, hold also at FF, every mode | setup +5.7 ps (SS), hold +1.7 ps (FF), func and shift, routed | Slice, first routed layout |
-| Setup, top | met at SS with OCV | +8.3 ps at SS, placed, ideal clocks | Top, first placement |
-| Hold, top, and the shift mode at the top | met | not timed yet (no clock tree) | |
-| Static IR drop | 3% at 1.25 times peak (2.0% top and 0.4% slice at 1x) | slice 0.562% VDD and 0.614% VSS at 1x, fed at the top's M7 landings (missed); top not run | Slice, first power and drop analysis |
-| SLVT share | at most 32% of cells | slice 3.3% (routed), top 12.6% (placed), whole design about 4.7% | placement and route reports |
-| Partition grid | continuous with the top's straps in every placement | every M5 and M6 strap continued in all four placements | `scripts/check_grid_alignment.py` on the placed top |
+| Setup and hold, slice | met at SS with OCV, hold also at FF, every mode | sign-off's slack check passes, func and shift | Slice, second routed layout |
+| Setup and hold, top | met at SS with OCV, hold also at FF, every mode | routed: setup +29.5 ps (SS), hold +6.8 ps (FF), by the slices' timing models | Top, first routed layout |
+| Flat timing, top with four slice netlists | met at SS and FF, both modes | setup -23.7 ps at SS in func (151 header feed-through ends into slice 0), hold +6.8 ps at FF; shift met (missed) | `make flat-timing`, Top, first routed layout |
+| Static IR drop | 3% at 1.25 times peak, shared 2.5% top and 0.5% slice | slice 0.45% VDD and 0.44% VSS, top 1.89% and 1.82%; sign-off at 1x: slice 0.39% against 0.4% | `make ir-maps`, Slice, second routed layout |
+| SLVT share | at most 32% of cells | slice 5.6%, top 15.0%, whole design 7.2% (final netlists) | `make slvt-share` |
+| Partition grid | continuous with the top's straps in every placement | every M5 and M6 strap continued in all four placements | `make mre_top-grid-check` |
 | Copy rate, workload | at least 99% | 100% | Testbench, coverage and mutants |
 | Table reads, workload | at least 99% | 100% | Testbench, coverage and mutants |
 | First copy, no contention | at most 24 cycles | 21 cycles, plus 1 for each wholly dropped node | Testbench, coverage and mutants |
@@ -38,9 +38,17 @@ the kit's typical-only SRAM views or on the generated two-port memory view
 are estimates.
 
 The plan sized the design at about 280,000 cells. With `CONTEXTS` at 20, the
-most allowed, the design as placed and routed comes to about 215,000 cells
-(four slices of 45,265 and the top's 34,125), because a context entry needed
-about 260 bits rather than the 500 that the plan assumed.
+most allowed, the routed design comes to 238,738 cells (four slices of
+49,693 and the top's 39,966, from the final netlists, taps and fillers left
+out), because a context entry needed about 260 bits rather than the 500
+that the plan assumed.
+
+## RTL freeze
+
+The RTL is frozen at commit `b00e83d`. Every later change to `rtl/` must give,
+in its commit message, the report, review finding or failing test that calls
+for it. The outline that the partitions' 62% utilization gives, and the
+utilizations measured on the routed levels, are in `runs/README.rst`.
 
 ## Layout of the repository
 
@@ -68,9 +76,9 @@ you want results to outlive it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit tests, the reset simulation, sign-off's function checks and early checks at both levels, the flow of both levels as far as it now goes, and the project's own checks |
-| `make mre_slice-views` | the slice from RTL to its routed database, GDS, LEF and timing models |
-| `make mre_top-route` | the top from RTL to global routing |
-| `make check` | floorplan and scan rules on both placed levels |
+| `make ci` | the test command: unit tests, the reset simulation, both levels through detailed routing to their final databases, sign-off's function and early checks at both levels, equivalence of both final netlists, scan shift of every chain at both levels, and the project's floorplan, slack, DRC, SLVT, grid and utilization checks |
+| `make signoff` | both levels rebuilt to GDS and views, the whole sign-off of each, and every project check (flat timing and the drop maps too); it takes hours and runs outside CI |
+| `make mre_slice-views`, `make mre_top-views` | a level from RTL to its routed database, GDS, LEF and timing models |
+| `make flat-timing`, `make ir-maps`, `make utilization` | flat timing across both levels, drop maps of both rails at 1.25 times peak, utilization |
 
 The test command is `make ci`, which `.ci/run` calls.
