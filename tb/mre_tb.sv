@@ -1036,7 +1036,7 @@ module mre_tb;
       end
       sequence_number[k]++;
       meta = {random64(), random32(), sequence_number[k]};
-      meta[47:40] = 8'(k);
+      meta[41:40] = 2'(k);
       next_valid[k] = 1'b1;
       next_data[k] = build_header(flow);
       next_meta[k] = meta;
