@@ -49,8 +49,11 @@ set_output_delay {*}$core_outside -min 0 $link_outputs
 # they are given 10% and the wires across the die the rest. The chain on
 # bit 32 holds reg_clk's registers and counts from that clock.
 set scan_budget [expr {($mode eq "shift" ? 0.3 : 0.1) * $core_period}]
-set core_scan_inputs {scan_en}
+set core_scan_inputs {}
 set core_scan_outputs {}
+if {$mode ne "shift"} {
+  lappend core_scan_inputs scan_en
+}
 for {set bit 0} {$bit < 36} {incr bit} {
   if {$bit != 32} {
     lappend core_scan_inputs "scan_in\[$bit\]"
@@ -77,10 +80,9 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 
 # Between the clocks only the request and acknowledge levels, through their
 # two-flop synchronizers, and the held registers that those levels qualify
-# cross. Each such path is held to one core_clk period. In the shift mode
-# that period is 10 ns, and scan_en also reaches reg_clk's scan flip-flops.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# cross. Each such path is held to one functional core_clk period.
+set_max_delay 690 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay 690 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # the synchronizers and the handshake take the place of a hold check
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
@@ -90,6 +92,15 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_max_delay 690 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # the synchronizers are the hold check of the raw resets
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# In the shift mode scan_en reaches the scan flip-flops of both clocks.
+if {$mode eq "shift"} {
+  # set before the clocks start, so bounded like the raw resets rather than
+  # timed against either clock
+  set_max_delay 690 -ignore_clock_latency -from [get_ports scan_en]
+  # the shift sequence holds scan_en steady around every edge
+  set_false_path -hold -from [get_ports scan_en]
+}
 
 # In the flow only: scan_en changes between shift and capture and then holds
 # for a whole 10 ns shift cycle, 14 core_clk periods, before the next edge.

@@ -1,0 +1,64 @@
+Sign-off, both levels
+=====================
+
+Each level had a whole ``signoff run`` with ``--record`` on the layouts of
+"Slice, second routed layout" and "Top, first routed layout", the slice
+first, as the top's levels check asks. Both ran beside each other on this
+machine, with 4 jobs for the slice and 6 for the top.
+
+Slice
+-----
+
+The run passed 26 checks and ended with SIGNOFF FAIL, on the record check
+alone: the pending list still held the record row that this very run
+filled, and the row is removed since. Its figures are in
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  crossings    3 of 3 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   OPEN  clocks       8 of 10 items passed
+         fail slew/func/TT: 73.316 ps (at most 60), u_walker.u_copy_output.out_token$_DFFE_PP_/CLK; 7 of 12852 pins over
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          22 of 22 items passed
+   figures: ... power_mw=47.363 setup_slack_ns=0.025399 hold_slack_ns=0.006593 ...
+
+The drop is 2.44 mV on VDD and 2.51 mV on VSS (0.35% and 0.36% against
+0.4%), fed only where the top's M7 straps land. Setup has 25.4 ps and hold
+6.6 ps. The timing audit finished in about 80 minutes. The one miss is the
+clock slew at 7 copy-queue registers, which share a leaf with the header
+buffer's clock pins; the strong leaf buffer brought the worst pin from 186
+to 73 ps, and a buffer of their own for the SRAM pins is the next step.
+
+The mutant inverting bit 45 of a stored context's metadata (entry 8)
+survives, also after the bench drew that metadata byte at random; why no
+copy shows it has not been found.
+
+Top
+---
+
+The top's run reported every check but the timing audit and the drop
+analysis as passing, or as failing only on rows of the pending list that
+dated from before the top was routed (structure, placement, equiv,
+parasitics, electrical, slack, corners, rtl, power, lvs, routing, macros,
+gatesim). Its crossings check then found two crossings with no entry and
+the raw core reset reaching the slices' pins, and its grid check found no
+power sources; both were listed (the bump pads as sources) and a run of
+those two checks alone passed.
+
+The timing audit (sdc, constrained, exceptions, clocks) ran past its
+60-minute time-out with 5,404 of the top's 7,344 ports through the first of
+its two passes. The top's setup and hold are judged by the slack check,
+which passed, and by flat timing, which misses by 23.7 ps (see
+"Top, first routed layout").
+
+Two mutants survive at the top: ``stash_hit_q`` stuck at 1 in slice 1's VNI
+lookup, and one bit of the context file's read multiplexer stuck at 0 in
+slice 0. Both are listed here as open; no better test has been written yet.
