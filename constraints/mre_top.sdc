@@ -49,6 +49,8 @@ set_output_delay {*}$core_outside -min 0 $link_outputs
 # they are given 10% and the wires across the die the rest. The chain on
 # bit 32 holds reg_clk's registers and counts from that clock.
 set scan_budget [expr {($mode eq "shift" ? 0.3 : 0.1) * $core_period}]
+# The shift mode holds scan_en at 1 by case analysis, so it takes no delay
+# there.
 set core_scan_inputs {}
 set core_scan_outputs {}
 if {$mode ne "shift"} {
@@ -92,15 +94,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_max_delay 690 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # the synchronizers are the hold check of the raw resets
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
-
-# In the shift mode scan_en reaches the scan flip-flops of both clocks.
-if {$mode eq "shift"} {
-  # set before the clocks start, so bounded like the raw resets rather than
-  # timed against either clock
-  set_max_delay 690 -ignore_clock_latency -from [get_ports scan_en]
-  # the shift sequence holds scan_en steady around every edge
-  set_false_path -hold -from [get_ports scan_en]
-}
 
 # In the flow only: scan_en changes between shift and capture and then holds
 # for a whole 10 ns shift cycle, 14 core_clk periods, before the next edge.

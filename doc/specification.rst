@@ -407,7 +407,7 @@ The south links pass through the top without a register, so the slice's layout w
 The hold margin stays small because hold bought at the fast corner costs about 2.5 times as much delay at the slow one.
 
 Paths between the two clocks, and from the raw resets, are bounded to one ``core_clk`` period of delay (690 ps) in every mode rather than declared false.
-In the ``shift`` mode ``scan_en`` reaches the scan flip-flops of both clocks and is set before the clocks start, so it is bounded in the same way, without a budget.
+In the ``shift`` mode ``scan_en`` is held at 1 by case analysis and takes no budget.
 The data that crosses is held stable for longer than the synchronizer's latency.
 
 At the slow corner a stage has 690 - 21 = 669 ps, and with the 5% derate on cells and nets its logic and wires may take about 669 / 1.05 = 637 ps at underated delay.

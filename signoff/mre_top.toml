@@ -51,7 +51,7 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# scan_en is bounded in the shift mode like the raw resets, without a budget
+# scan_en is held at 1 in the shift mode and takes no budget there
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
