@@ -152,3 +152,12 @@ and a north band that is wider than the banks and their channels need; the
 band narrows from 95.04 to 82.62 um. The layouts recorded here use the
 slice's present 150.012 x 212.22 um.
 
+Sign-off runs
+-------------
+
+Each level has had one whole ``signoff run`` with ``--record`` (Sign-off,
+both levels), and ``runs/signoff.csv`` holds the recorded figures. The
+slice passed 26 checks, with its clock-slew item open. The top's timing
+audit ran past its time-out, and its drop analysis, crossings and grid
+checks were completed in runs of their own after the missing entries were
+listed. Every remaining item is in ``signoff/pending`` with its figure.
