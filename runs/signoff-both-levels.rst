@@ -53,6 +53,12 @@ the raw core reset reaching the slices' pins, and its grid check found no
 power sources; both were listed (the bump pads as sources) and a run of
 those two checks alone passed.
 
+A run of the power and drop checks alone, with the bump pads as sources,
+measured 239.1 mW and a drop of 14.0 mV on VDD at slice 3 and 16.3 mV on
+VSS at slice 0 (2.003% and 2.322% against 2.0%). The worst points lie in
+the middle of the slices, whose current comes down the top's M7 straps; the
+project's own map spreads each slice's current evenly and reads less.
+
 The timing audit (sdc, constrained, exceptions, clocks) ran past its
 60-minute time-out with 5,404 of the top's 7,344 ports through the first of
 its two passes. The top's setup and hold are judged by the slack check,

@@ -22,10 +22,10 @@ figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, slice | met at SS with OCV, hold also at FF, every mode | sign-off's slack check passes, func and shift | Slice, second routed layout |
-| Setup and hold, top | met at SS with OCV, hold also at FF, every mode | routed: setup +29.5 ps (SS), hold +6.8 ps (FF), by the slices' timing models | Top, first routed layout |
+| Setup and hold, slice | met at SS with OCV, hold also at FF, every mode | sign-off: setup +25.4 ps, hold +6.6 ps, func and shift | Sign-off, both levels |
+| Setup and hold, top | met at SS with OCV, hold also at FF, every mode | sign-off's slack check passes (slices by their timing models); flow: setup +29.5 ps (SS), hold +6.8 ps (FF) | Sign-off, both levels |
 | Flat timing, top with four slice netlists | met at SS and FF, both modes | setup -23.7 ps at SS in func (151 header feed-through ends into slice 0), hold +6.8 ps at FF; shift met (missed) | `make flat-timing`, Top, first routed layout |
-| Static IR drop | 3% at 1.25 times peak, shared 2.5% top and 0.5% slice | slice 0.45% VDD and 0.44% VSS, top 1.89% and 1.82%; sign-off at 1x: slice 0.39% against 0.4% | `make ir-maps`, Slice, second routed layout |
+| Static IR drop | 3% at 1.25 times peak; at 1x 2.0% top and 0.4% slice | sign-off at 1x: slice 0.35% VDD and 0.36% VSS (met), top 2.00% and 2.32% (missed); project maps at 1.25x: slice 0.45% and 0.44%, top 1.89% and 1.82% | Sign-off, both levels; `make ir-maps` |
 | SLVT share | at most 32% of cells | slice 5.6%, top 15.0%, whole design 7.2% (final netlists) | `make slvt-share` |
 | Partition grid | continuous with the top's straps in every placement | every M5 and M6 strap continued in all four placements | `make mre_top-grid-check` |
 | Copy rate, workload | at least 99% | 100% | Testbench, coverage and mutants |
