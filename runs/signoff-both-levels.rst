@@ -44,11 +44,22 @@ copy shows it has not been found.
 Top
 ---
 
-The top's run reported every check but the timing audit and the drop
-analysis as passing, or as failing only on rows of the pending list that
-dated from before the top was routed (structure, placement, equiv,
-parasitics, electrical, slack, corners, rtl, power, lvs, routing, macros,
-gatesim). Its crossings check then found two crossings with no entry and
+The top's run ended with SIGNOFF FAIL after 2.5 hours. Thirteen checks
+(structure, placement, equiv, parasitics, electrical, slack, corners, rtl,
+power, lvs, routing, macros, gatesim) failed only on rows of the pending
+list that dated from before the top was routed, and are passing; the rows
+are removed since. bench, coverage, mutants, size, design, lock and goals
+passed. The drc check found 77 violations of one rule, which stock blocks
+do not break:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 9097 s
+         fail rule/M9.W.5: 77 of 'Max. width of M9 : 2000nm' at (425.11, 159.38) in mre_top, ...
+
+The top's M9 straps beside the bump columns are 6 um wide and must be split
+into straps of 2 um at most. The levels check did not count the slice's
+run, whose verdict was FAIL on its stale record row. Its crossings check then found two crossings with no entry and
 the raw core reset reaching the slices' pins, and its grid check found no
 power sources; both were listed (the bump pads as sources) and a run of
 those two checks alone passed.

@@ -21,3 +21,22 @@ mre_slice,setup_slack_ns,0.025399
 mre_slice,synth_cells,35612
 mre_slice,timed_endpoints,55606
 mre_slice,wire_length_um,458975
+mre_top,bench_contexts,20
+mre_top,bench_copy_rate_pct,100
+mre_top,bench_cycles,1000
+mre_top,bench_dropped_node_cycles,1
+mre_top,bench_first_copy_latency,21
+mre_top,bench_start_interval,1.151
+mre_top,bench_table_read_pct,100
+mre_top,bench_window_end_ns,2393.3
+mre_top,bench_window_start_ns,1704
+mre_top,cell_area_um2,5116.09
+mre_top,context_cycles,23.02
+mre_top,core_area_um2,194467
+mre_top,die_area_um2,195479
+mre_top,hold_slack_ns,0.005466
+mre_top,period_ns,0.69
+mre_top,power_mw,49.622
+mre_top,setup_slack_ns,0.037238
+mre_top,synth_cells,22098
+mre_top,wire_length_um,622336
