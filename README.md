@@ -14,9 +14,12 @@ hardened once and placed four times, with 40 SRAM macros in all.
 
 The design is **not signed off**. Both levels are routed to GDS with no
 router violation, and the RTL is frozen (see below). Each level has had a
-whole sign-off run, recorded in `runs/signoff.csv` with its verdict in
-`runs/README.rst`; every item that fails stands in `signoff/pending` with its
-figure.
+whole sign-off run, recorded in `runs/signoff.csv`, with its verdict and
+findings in the run record "Sign-off, both levels". The slice misses only
+its clock-slew limit on 7 pins. The top misses its drop limit (2.00% and
+2.32% against 2.0%), one metal rule on its M9 straps, and flat timing by
+23.7 ps, and its timing audit ran past its time-out. Every open item
+stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
