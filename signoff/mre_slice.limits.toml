@@ -34,3 +34,8 @@ top_supply_layer = "M6"
 [power]
 # the kit's view charges 3.9 mW a cycle at 1.45 GHz; 4 mW for an SRAM read every cycle
 macro_mw.fakeram_256x128 = 0.1
+
+# outline at RTL freeze: 150.012 x 224.64 um, the slice at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 33700

@@ -80,3 +80,8 @@ max = 24
 figure = "context_cycles"
 value = "bench_max_start_interval * bench_contexts"
 max = 24.0
+
+# outline at RTL freeze: 625.212 x 312.66 um, about 2:1, four slices of 150.012 x 224.64 um on the south edge
+[[goal]]
+figure = "die_area_um2"
+max = 195480
