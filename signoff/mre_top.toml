@@ -1,6 +1,10 @@
 include = "signoff/mre_top.limits.toml"
 design = "designs/mre_top.json"
 
+# the timing audit passes the 7,344 ports twice a mode at about 100 ports a minute at SS
+# (whole run of the first routed top), about 2.5 hours a mode; 12 gives 4 hours
+patience = 12
+
 [files]
 synth = "build/mre_top/synth/mre_top.v"
 def = "build/mre_top/final/mre_top.def"
