@@ -3,11 +3,13 @@
 
 import argparse
 import math
+import os
 import re
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
-TECH_LEF = Path("/opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef")
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+TECH_LEF = FLOW_HOME / "platforms" / "asap7" / "lef" / "asap7_tech_1x_201209.lef"
 
 NM = 1000
 SLICES = 4
