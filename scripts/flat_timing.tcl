@@ -152,3 +152,29 @@ foreach side {max min} {
 }
 puts $out end
 close $out
+
+# the worst path of each side in full, for reading
+set paths [open "$::env(FLAT_REPORT).paths" w]
+foreach side {max min} {
+  with_output_to_variable text [list report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 2]
+  puts $paths $text
+}
+close $paths
+
+# the header and copy links through the top, for comparison with the
+# slice's own timing against its budgets
+set links [open "$::env(FLAT_REPORT).links" w]
+set link_inputs [get_ports {hdr*_valid hdr*_data[*] hdr*_meta[*] cp*_ready}]
+set link_outputs [get_ports {hdr*_ready cp*_valid cp*_hdr[*] cp*_desc[*]}]
+foreach side {max min} {
+  foreach {direction ports} [list -from $link_inputs -to $link_outputs] {
+    with_output_to_variable text [list report_checks -path_delay $side $direction $ports -group_path_count 8 \
+      -sort_by_slack -format summary -digits 2]
+    puts $links "$side $direction"
+    puts $links $text
+  }
+  with_output_to_variable text [list report_checks -path_delay $side -from $link_inputs \
+    -format full_clock_expanded -digits 2]
+  puts $links $text
+}
+close $links
