@@ -60,7 +60,7 @@ endef
 # the stock flow, on one level's configuration and build folder
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(BUILD)/$(1)) \
-  FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(pnr_flow_args)
+  FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(pnr_flow_args) $($(1)_FLOW_ARGS)
 
 check_floorplan = openroad -python -exit scripts/check_floorplan.py -- --level $(1) --def $(2) \
   --config flow/$(1)/config.mk --lef $(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS)

@@ -5,6 +5,17 @@
 layout_scripts = $(addprefix flow/common/,$(1))
 stage_slack = sed -n '/^corner check/,/^$$/p' $(call reports,$(1))/$(2)_summary.rpt
 
+# a level's hand-off folder and the files in it
+handoff = $(BUILD)/$(1)/handoff
+handoff_corners := slow typical fast
+handoff_modes := func shift
+handoff_copies = $(1).odb $(1).def $(1).gds $(1).v $(1).lef $(1)_scan_chains.tsv \
+  $(foreach corner,$(handoff_corners),$(1)_$(corner).lib $(1)_$(corner).spef)
+handoff_files = $(call handoff_copies,$(1)) $(foreach mode,$(handoff_modes),$(1).$(mode).sdc)
+
+# commit of the checkout, and whether it holds changes
+checkout_state = $(shell git rev-parse HEAD) $(if $(shell git status --porcelain),modified,clean)
+
 define layout_rules
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views
 $(1)-cts: $(call results,$(1))/4_cts.odb
@@ -81,7 +92,7 @@ $(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/final.sum
 # a session with its corner alone loaded
 $(BUILD)/$(1)/views.sum: $(BUILD)/$(1)/final/$(1).def FORCE
 	$$(call stamp,$(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef constraints/$(1).sdc \
-	  $$(call layout_scripts,views.tcl abstract.tcl),$$(pnr_flow_args))
+	  flow/grid.tcl $$(call layout_scripts,views.tcl abstract.tcl),$$(pnr_flow_args))
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.sum
 	rm -f $$@
@@ -92,4 +103,51 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.sum
 	  LEVEL_VIEWS=$$(abspath $$(@D))
 endef
 
+# The hand-off folder, with every view of the level. The top's file lists
+# are read before any rule runs, so the hardened blocks' views are made by
+# a make of their own first.
+define handoff_rules
+.PHONY: $(1)-handoff
+$(1)-handoff:
+	$$(foreach block,$$($(1)_BLACKBOXES),$$(MAKE) $$(block)-views &&) \
+	  $$(MAKE) $(call handoff,$(1))/manifest.json
+
+# Database, GDS, netlist, abstract and models as the final and views stages
+# wrote them. The kit's extraction rules hold one corner, and the flow times
+# every corner on that one extraction, so each corner's SPEF is a copy of it.
+$(BUILD)/$(1)/handoff.sum: $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/views/$(1).lef FORCE
+	$$(call stamp,$(addprefix $(BUILD)/$(1)/final/,$(1).odb $(1).def $(1).gds $(1).v $(1).spef scan_chains.tsv) \
+	  $(addprefix $(BUILD)/$(1)/views/,$(1).lef $(foreach corner,$(handoff_corners),$(1)_$(corner).lib)),)
+
+$(addprefix $(call handoff,$(1))/,$(call handoff_copies,$(1))) &: $(BUILD)/$(1)/handoff.sum
+	@mkdir -p $(call handoff,$(1))
+	$$(foreach name,$(1).odb $(1).def $(1).gds $(1).v,cp $(BUILD)/$(1)/final/$$(name) $(call handoff,$(1))/$$(name) &&) true
+	cp $(BUILD)/$(1)/final/scan_chains.tsv $(call handoff,$(1))/$(1)_scan_chains.tsv
+	cp $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(handoff_corners),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
+	  $(call handoff,$(1))
+	$$(foreach corner,$(handoff_corners),cp $(BUILD)/$(1)/final/$(1).spef $(call handoff,$(1))/$(1)_$$(corner).spef &&) true
+
+# each mode's constraints, written by the timer after it has read them on
+# the final database, so the file stands alone
+$(BUILD)/$(1)/handoff_sdc.sum: $(BUILD)/$(1)/final/$(1).def FORCE
+	$$(call stamp,$(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef constraints/$(1).sdc \
+	  $(foreach mode,$(handoff_modes),constraints/$(1).$(mode).sdc) /opt/signoff/sdc.tcl $$($(1)_MACRO_LIBS) \
+	  $$(call layout_scripts,mode_sdc.tcl),$$(pnr_flow_args))
+
+$(foreach mode,$(handoff_modes),$(call handoff,$(1))/$(1).$(mode).sdc) &: $(BUILD)/$(1)/handoff_sdc.sum
+	@mkdir -p $(call handoff,$(1))
+	$$(foreach mode,$(handoff_modes),$$(call orfs,$(1)) run RUN_SCRIPT=$$(abspath flow/common/mode_sdc.tcl) \
+	  RUN_LOG_NAME_STEM=7_sdc_$$(mode) MODE_SDC=$$(abspath constraints/$(1).$$(mode).sdc) \
+	  MODE_SDC_OUT=$$(abspath $(call handoff,$(1))/$(1).$$(mode).sdc) &&) true
+
+# manifest, rewritten when a file of the folder, the script or the
+# checkout's commit or state changes
+$(BUILD)/$(1)/manifest.sum: $(addprefix $(call handoff,$(1))/,$(call handoff_files,$(1))) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) scripts/view_manifest.py,$$(checkout_state))
+
+$(call handoff,$(1))/manifest.json: $(BUILD)/$(1)/manifest.sum
+	python3 scripts/view_manifest.py --level $(1) --out $$@ $(addprefix $(call handoff,$(1))/,$(call handoff_files,$(1)))
+endef
+
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_rules,$(level))))

@@ -23,6 +23,11 @@ endif
 mre_top_MACRO_LEFS += $(mre_top_SLICE_LEF)
 mre_top_MACRO_LIBS += $(mre_top_SLICE_LIB)
 
+# The flow's configuration looks for the slice under the checkout's build
+# folder, so a build elsewhere names its own slice views and GDS.
+mre_top_FLOW_ARGS = SLICE_VIEWS=$(abspath $(mre_top_SLICE_VIEWS)) \
+  ADDITIONAL_GDS=$(abspath $(BUILD)/mre_slice/final/mre_slice.gds)
+
 $(mre_top_PROVISIONAL)/mre_slice.lef $(mre_top_PROVISIONAL)/mre_slice.lib &: scripts/top_slice_abstract.py \
     flow/grid.tcl $(mre_top_SLICE_DEF)
 	python3 scripts/top_slice_abstract.py --def $(mre_top_SLICE_DEF) --out $(mre_top_PROVISIONAL)

@@ -65,7 +65,7 @@ utilizations measured on the routed levels, are in `runs/README.rst`.
 | `flow/` | floorplan, pins, power grid, scan, clock tree, routing and ECO scripts for each level |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/` | the project's own checks and the view generator |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration manual, design review |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence programs; see `tools/README.rst` |
 
@@ -82,6 +82,7 @@ you want results to outlive it.
 | `make ci` | the test command: unit tests, the reset simulation, both levels through detailed routing to their final databases, sign-off's function and early checks at both levels, equivalence of both final netlists, scan shift of every chain at both levels, and the project's floorplan, slack, DRC, SLVT, grid and utilization checks |
 | `make signoff` | both levels rebuilt to GDS and views, the whole sign-off of each, and every project check (flat timing and the drop maps too); it takes hours and runs outside CI |
 | `make mre_slice-views`, `make mre_top-views` | a level from RTL to its routed database, GDS, LEF and timing models |
+| `make mre_slice-handoff`, `make mre_top-handoff` | every view of a level in its hand-off folder: database, DEF, GDS, LEF, timing models and SPEF for each corner, netlist, SDC for each mode, scan chains and a manifest |
 | `make flat-timing`, `make ir-maps`, `make utilization` | flat timing across both levels, drop maps of both rails at 1.25 times peak, utilization |
 
 The test command is `make ci`, which `.ci/run` calls.
