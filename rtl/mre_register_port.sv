@@ -58,7 +58,9 @@ module mre_register_port (
       request_level <= 1'b0;
       ack_level <= 1'b0;
     end else begin
-      if (reg_start) begin
+      // Only the request waits for the port to open. The operands still load, so a reset that
+      // asserts close to an edge cannot leave a request behind with half-loaded operands.
+      if (reg_start && reg_port_open) begin
         request_level <= 1'b1;
       end else if (ack_sync) begin
         request_level <= 1'b0;
