@@ -2,6 +2,7 @@ import argparse
 import random
 from collections import Counter, defaultdict
 from dataclasses import dataclass, field
+from itertools import combinations
 
 from .mre_model import (
     DISP_ENTRIES,
@@ -193,6 +194,57 @@ def place_tunnels(source_ips):
     return placement
 
 
+def move_allowed(placement, keys, old, new):
+    # each new place needs room while the group's old entries still stand
+    claimed = Counter()
+    for key in keys:
+        place = (key.bank, key.row ^ new)
+        claimed[place] += 1
+        if len(placement.rows[key.bank][key.row ^ new]) + claimed[place] > ROW_ENTRIES:
+            return False
+
+    # Two tunnels with one bank and tag must not trade rows. During the move each would find the
+    # other's entry under a tag that matches, and entry 0 would win.
+    for first, second in combinations(keys, 2):
+        if first.bank == second.bank and first.tag == second.tag and first.row ^ second.row == old ^ new:
+            return False
+    return True
+
+
+def insert_tunnel(placement, members, ip):
+    key = vtep_key(ip)
+    old = placement.disp[key.sel]
+    slots = placement.rows[key.bank][key.row ^ old]
+    if len(slots) < ROW_ENTRIES:
+        slots.append(ip)
+        members[key.sel].append(ip)
+        return True
+
+    group = members[key.sel]
+    keys = [vtep_key(member) for member in group] + [key]
+    for new in range(VTEP_ROWS):
+        if new != old and move_allowed(placement, keys, old, new):
+            for member, member_key in zip(group, keys):
+                placement.rows[member_key.bank][member_key.row ^ new].append(member)
+            placement.rows[key.bank][key.row ^ new].append(ip)
+            for member, member_key in zip(group, keys):
+                placement.rows[member_key.bank][member_key.row ^ old].remove(member)
+            placement.disp[key.sel] = new
+            group.append(ip)
+            return True
+    placement.unplaced.append(ip)
+    return False
+
+
+def insert_tunnels(source_ips):
+    # one at a time, in the given order, by the insert procedure with group moves
+    placement = VtepPlacement()
+    members = defaultdict(list)
+    for ip in source_ips:
+        insert_tunnel(placement, members, ip)
+    return placement
+
+
 def direct_mapped_fit(source_ips, entries_per_row=1):
     demand = Counter(vtep_hash(ip) & 0x3FF for ip in source_ips)
     return sum(min(count, entries_per_row) for count in demand.values())
@@ -212,6 +264,7 @@ def random_vnis(count, seed):
 class Figures:
     seed: int
     tunnels_unplaced: int
+    tunnels_unplaced_inserted: int
     direct_mapped: int
     two_entry_rows: int
     vnis_relocated: int
@@ -227,6 +280,7 @@ def figures(seed, tunnels, vnis, search_limit=SEARCH_LIMIT):
     return Figures(
         seed,
         len(placement.unplaced),
+        len(insert_tunnels(source_ips).unplaced),
         direct_mapped_fit(source_ips, 1),
         direct_mapped_fit(source_ips, 2),
         table.relocations,
@@ -261,6 +315,9 @@ def main(argv=None):
     direct = [result.direct_mapped for result in results]
     two_entry = [result.two_entry_rows for result in results]
     print(f"tunnels unplaced with displacement: worst {max(r.tunnels_unplaced for r in results)}")
+    inserted = [result.tunnels_unplaced_inserted for result in results]
+    print(f"tunnels unplaced when inserted one at a time with group moves: {min(inserted)} to {max(inserted)}, "
+          f"mean {sum(inserted) / len(inserted):.2f}")
     print(f"tunnels placed direct-mapped, one entry a row: {min(direct)} to {max(direct)}, "
           f"mean {sum(direct) / len(direct):.1f}")
     print(f"tunnels placed with two entries a row and no displacement: {min(two_entry)} to {max(two_entry)}, "

@@ -59,7 +59,10 @@ from model.mre_model import (  # noqa: E402
     window_word,
 )
 from model.placement import (  # noqa: E402
+    VtepPlacement,
     direct_mapped_fit,
+    insert_tunnels,
+    move_allowed,
     place_tunnels,
     place_vnis,
     random_tunnels,
@@ -623,6 +626,49 @@ def test_vtep_placement():
             assert result.hit == (ip not in placement.unplaced)
             assert result.segment == (segments[ip] if result.hit else 0)
     assert set(unplaced.values()) == {0}
+
+
+def source_at(bank, row, sel, high):
+    return vtep_unhash((high << 17) | (sel << 10) | (row << 2) | bank)
+
+
+def test_move_refuses_rows_traded_under_one_tag():
+    # 10.0.0.1 and 10.67.158.251: bank 1, select 0x21, one tag, rows 0x48 and 0x25
+    keys = [vtep_key(0x0A000001), vtep_key(0x0A439EFB)]
+    assert keys[0].tag == keys[1].tag and keys[0].bank == keys[1].bank == 1
+    assert keys[0].row ^ keys[1].row == 0x6D
+    placement = VtepPlacement()
+    assert not move_allowed(placement, keys, 0x00, 0x6D)
+    assert not move_allowed(placement, keys, 0x11, 0x7C)
+    assert move_allowed(placement, keys, 0x00, 0x6E)
+
+
+def test_move_needs_room_beside_old_entries():
+    # x and y of one group in rows a and b, each beside a tunnel of another group
+    a, b = 0x12, 0x34
+    x, y = source_at(0, a, 5, 1), source_at(0, b, 5, 2)
+    placement = VtepPlacement()
+    placement.rows[0][a] += [x, source_at(0, a, 9, 3)]
+    placement.rows[0][b] += [y, source_at(0, b, 9, 4)]
+    keys = [vtep_key(x), vtep_key(y)]
+    assert not move_allowed(placement, keys, 0, a ^ b)
+    assert move_allowed(placement, keys, 0, 0x01)
+
+
+def test_tunnels_inserted_one_at_a_time():
+    worst = 0
+    for seed in SEEDS:
+        source_ips = random_tunnels(1024, seed)
+        placement = insert_tunnels(source_ips)
+        worst = max(worst, len(placement.unplaced))
+        segments = {ip: index % 256 for index, ip in enumerate(source_ips)}
+        top = load_vtep(placement, segments)
+        for ip in source_ips:
+            result = vtep_lookup(top, ip)
+            assert result.hit == (ip not in placement.unplaced)
+            assert result.segment == (segments[ip] if result.hit else 0)
+    print(f"worst unplaced tunnels inserted one at a time over {len(SEEDS)} seeds: {worst}")
+    assert worst <= 3
 
 
 def fewest_misses(vnis):
