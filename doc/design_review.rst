@@ -120,3 +120,75 @@ Where a run record holds the result, it is named there.
      - high
      - The staging words and the core's read data are not reset, so a repeated commit writes the same row with the same data.
      - core_reset
+
+Changes after the plan
+======================
+
+The architecture changes made after the plan's review (the displacement table, the register port after a core reset, the reset of ``reg_clk``, the drain marker, the copy queue, the extra stage of the VTEP round trip and the reset sequence) were reviewed on the same terms.
+The reviewers had only the requirements and the specification (Kittiwake-MRE Specification and Kittiwake-MRE Interface), and reported faults they could show with a concrete case.
+That review gave T1 to T10.
+Each finding was then checked against the RTL by a directed case in the testbench.
+T4 was a fault of the RTL, and its case failed before the fix and passes after it.
+T3 and T5 were not, and their cases pass on the RTL as it stood.
+The others were faults or gaps of the documents and of the insert procedure, which Kittiwake-MRE Specification and Kittiwake-MRE Interface now correct.
+The review also listed points on which the documents were silent (where VTEP requests wait at the top, a DISP write against requests still waiting, how ``cp_ready`` reaches the copy queue, its depth and its reset, the longest register access, DRAINED that never returns, and the asynchronous fall of ``hdr_ready`` and ``cp_valid``), and both documents now answer them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - 10.0.0.1 and 10.67.158.251 share bank 1, group 0x21 and their tag, in rows 0x48 and 0x25. Moving the group by 0x6D, which the insert rule allowed, leaves each row with one tunnel's old entry and the other's new entry, so a lookup of either can take the other's segment.
+     - medium
+     - Step 3 of Inserting a tunnel refuses a value under which two tunnels of one bank and tag trade rows, and the reference model applies the rule. The RTL behaves as specified, so it was not changed.
+     - table_writes (the pair moved during traffic, every state checked), the model test
+   * - T2
+     - Tunnels x and y of one group stand in rows a and b, each beside a tunnel of another group. The value a ^ b leaves room once the move is over, but neither new place has room while the old entries stand, so one entry is in neither place for a while and its lookups miss.
+     - medium
+     - A new value must give room with the group's old entries still in the table, with a two-step move through an intermediate value as a fallback. Inserted one at a time under both rules, 0 to 3 of 1,024 random tunnels find no place (mean 0.70 over 20 seeds), against none when the table is loaded group by group.
+     - table_writes (the same move, beside two tunnels of group 6), the model test
+   * - T3
+     - A core reset asserts as a read's acknowledge reaches the ``reg_clk`` synchronizer, and the master keeps ``cfg_req`` high. A port that lowered its request level only after ``cfg_req`` fell would let the core read again at its 16th edge and change ``cfg_rdata`` under the master.
+     - medium
+     - None in the RTL, which lowers the level at the edge at which it sees the synchronized acknowledge, 4.4 ns before the core can sample it. The rule and the derivation of the 16 cycles are now stated.
+     - core_reset (resets swept across the acknowledge with a slow master). A port changed to wait for ``cfg_req`` fails this case.
+   * - T4
+     - ``cfg_req`` rises in the cycle in which ``reg_rst_n`` asserts. The port took the request at the next edge, before its clear, and the core performed a DISP write that the master had abandoned.
+     - medium
+     - The register port raises its request level only while its ``port_open`` is high. The operands still load, so a reset close to an edge cannot leave a request with half-loaded operands.
+     - reg_reset (three such writes, which failed before the fix)
+   * - T5
+     - Slice 2's only open context retires in the cycle in which the marker is set. A marker that counted that context as open would hold DRAINED bit 2 at 0 until the slice gets more traffic, and the node-reuse procedure would poll forever.
+     - medium
+     - None in the RTL, which counts the open contexts after that cycle's retirement. The rule is stated: a context retiring as the marker is set counts before it, and a header transferring at that edge counts after it.
+     - drain (copies released at delays swept across the marker). A marker that counts the retiring context fails this case.
+   * - T6
+     - The specification had no copy queue, gave a pipeline without it, and put the first header-buffer read in cycle 18 while the pipeline table put it in cycles 19 to 20.
+     - low
+     - The copy queue is described (two slots holding the header read at push, the registered push limit, ``cp_ready`` on clock-gate enables, release after the last transfer, reset). The pipeline table and the Memories text give cycle 19.
+     - random (back-pressure on every seed), workload, latency
+   * - T7
+     - A packet accepted one cycle behind a packet of five copies meets no contention at the top, yet its first copy follows after 25 cycles, against the stated 21 and the required 24.
+     - low
+     - The 21 cycles are stated for a copy link free of earlier copies, with the rule that a first copy follows no earlier than the later of 21 cycles after acceptance and one cycle after the previous packet's last copy.
+     - latency (a packet behind 1 to 8 copies, exactly max(21, 20 + n))
+   * - T8
+     - Sizing gave a two-copy packet a residence of about 23 cycles, while with the six-cycle VTEP trip it holds its context for 24, so 12 contexts meet the workload with no margin.
+     - low
+     - Sizing uses 24 cycles and states that 12 contexts have no margin. The chosen 20 is not affected.
+     - workload, one_copy
+   * - T9
+     - The 425 ps left for the displacement read cannot be derived from the budgets, which give 690 - 276 - 21 = 393 ps to the top's side of a north link.
+     - low
+     - Both figures are given, the 425 ps as measured with the slice timed by its model. The 490 ps exceed either, so the extra stage stands.
+     - Top, first routed layout
+   * - T10
+     - An edge less than 690 ps after ``core_rst_n`` falls can still see ``hdr_ready`` or ``cp_valid`` high, against the promise of no transfer at the first edge. The text also left open whether ``port_open`` includes the clear, which decides whether a header is taken in the third cycle after release.
+     - low
+     - The window of 690 ps and its outcome are stated. ``port_open`` is defined as the gate ANDed with the inverted clear, and the ``hdr_ready`` flip-flop is set by the clear.
+     - core_reset (``hdr_ready`` rises exactly at the fifth edge after release)

@@ -252,6 +252,8 @@ The slice places no rule on ``hdr_valid``, which may fall without a transfer.
 
 Once ``cp_valid`` is high, it stays high and ``cp_hdr`` and ``cp_desc`` stay unchanged until the copy transfers.
 The only exception is a core reset, which withdraws the copy.
+``hdr_ready`` and ``cp_valid`` fall asynchronously when ``core_rst_n`` asserts.
+The egress logic that samples them must be reset with ``core_rst_n`` or must tolerate a metastable sample in that cycle.
 A slice emits at most one copy a cycle.
 Copies leave each slice in the order in which the headers were accepted, and within a packet in list order (node after node, members 0 to 3 in each node).
 Copies of different slices have no order between them.
@@ -370,7 +372,11 @@ The 32-bit outer source address s is hashed by one invertible xorshift step, wit
 The fields of H are the bank H[1:0], the row H[9:2], the tag H[31:10] (22 bits) and the select H[16:10] (7 bits).
 The top replaces the row by row ^ DISP[select], where DISP is the 128-entry displacement table.
 The bank is never displaced.
-Because the hash is invertible and the select is part of the tag, the bank, the row before displacement and the tag identify the source address exactly, and a tag compare on the displaced row is exact.
+Because the hash is invertible and the select is part of the tag, the bank, the row before displacement and the tag identify the source address exactly.
+A tag compare on the displaced row is therefore exact while every entry of the row was written under the displacement in force.
+The hash is linear over GF(2), so every address shares its bank and tag with 255 others, which differ from it only in the row.
+The smallest XOR difference between two such addresses is 0x439EFA, so no two addresses of one aligned /10 share bank and tag, but addresses spread over a /8 can (10.0.0.1 and 10.67.158.251 are in bank 1 with tag 0x128121, in rows 0x48 and 0x25).
+During a group move such a pair can meet in one row, which step 3 of Inserting a tunnel prevents.
 
 Tables
 ======
@@ -648,7 +654,7 @@ The register port uses a four-phase handshake on ``reg_clk``.
      - Takes the operands at the first ``reg_clk`` edge that sees ``cfg_req`` high while it is idle.
    * - 2
      - Waits.
-     - Performs the access in ``core_clk`` and raises ``cfg_ack``, with ``cfg_rdata`` valid after a read.
+     - Performs the access in ``core_clk`` and raises ``cfg_ack``, with ``cfg_rdata`` valid after a read. At that edge it lowers its request level to the core, whatever ``cfg_req`` does.
    * - 3
      - Lowers ``cfg_req``.
      - Lowers ``cfg_ack`` at the first edge that sees ``cfg_req`` low. ``cfg_rdata`` keeps its value.
@@ -661,6 +667,8 @@ The request and the acknowledge cross between the clocks through two-flop synchr
 The time to ``cfg_ack`` is not fixed, and the master must wait for it.
 It is bounded because table writes take priority over lookups at every table.
 After a write, ``cfg_rdata`` has no meaning.
+If the request level falls while the core is still performing the access, as after a reset of ``reg_clk``, the core completes the access without an acknowledge and takes the next request only afterwards.
+A new request is therefore never answered with the acknowledge of an older access, however long that access takes.
 
 Register map
 ------------
@@ -845,6 +853,8 @@ A command to all four slices is sent to each in the same cycle and is done when 
 ``tbl_drained`` is 1 when no context that was open when the last marker was set is still open.
 It is 1 after a core reset, and falls with the ``tbl_done`` of a marker if any context is open.
 Contexts retire in order, so a new marker replaces an older one.
+A context that retires in the cycle in which the marker is set counts as retired before it, and a header that transfers at the edge that ends that cycle counts as accepted after it.
+A context retires in the cycle after its last copy transfers, so the bit follows the copy link.
 
 Software procedures
 ===================
@@ -873,12 +883,18 @@ Inserting a tunnel
 
 1. Compute H and the group (the select). The tunnel's place is row H[9:2] ^ DISP[select] of bank H[1:0].
 2. If that row has a free entry, write the tunnel there.
-3. Otherwise choose a new displacement for the group that gives every tunnel of the group, the new one included, a row with room. Write the group's entries into those rows, then write the new DISP value, then clear the old places.
-4. If no value of the 256 serves, software may move other groups first, or reports the table full.
+3. Otherwise choose a new displacement d' for the group, where d is the value in force. Every tunnel of the group, the new one included, must get a row with room while the group's old entries are still in the table, and d ^ d' must differ from the row difference of every two tunnels of the group that share bank and tag. Write the group's entries into their new rows, then write the new DISP value, then read that DISP entry back, then clear the old places.
+4. If no value of the 256 serves, software may move the group in two steps through an intermediate value that meets step 3 for the tunnels already placed, move other groups first, or report the table full.
 
 A lookup uses the displacement in force when its request is displaced at the top, and finds the group in its old or its new rows during the move.
+This holds only because of the rules of step 3.
+A new place counted as free only once the group's own old entries have left can still be full during the move, and then an entry is in neither place and its lookups miss.
+Two tunnels with one bank and tag that trade rows (10.0.0.1 and 10.67.158.251 under d ^ d' = 0x6D) leave a row holding one tunnel's old entry and the other's new entry, both with the same tag, so a lookup of either can take the other's segment.
+A request displaced with the old value can still wait at its bank for up to about 32 cycles after the DISP write, which is close to the time the register port takes to turn round to the next commit.
+The read-back of step 3 adds a whole access (about 20 ns), so no old place is cleared while such a request waits.
 
 The reference model places 1,024 random tunnels and 2,048 random VNIs by these procedures on 20 seeds (``python3 -m model.placement --tunnels 1024 --vnis 2048 --seeds 20``).
+It loads the VTEP table in two ways: group by group, largest group first, choosing each group's displacement once as when the table is loaded before traffic, and one tunnel at a time in random order with group moves under step 3.
 
 .. list-table:: Placement over 20 seeds
    :header-rows: 1
@@ -893,9 +909,12 @@ The reference model places 1,024 random tunnels and 2,048 random VNIs by these p
    * - Tunnels placed, two entries a row, no displacement
      - 902 to 932
      - 918.1
-   * - Tunnels left unplaced with displacement
+   * - Tunnels left unplaced with displacement, loaded group by group
      - 0
      - 0
+   * - Tunnels left unplaced with displacement, inserted one at a time
+     - 0 to 3
+     - 0.70
    * - VNIs needing the stash after relocation
      - 0 to 9
      - 3.7
@@ -903,7 +922,9 @@ The reference model places 1,024 random tunnels and 2,048 random VNIs by these p
      - 0 to 1
      - 0.05
 
-Every tunnel was placed on every seed.
+Every tunnel was placed on every seed when the table was loaded group by group.
+Inserted one at a time, 0 to 3 tunnels a seed found no value that meets step 3, and the model does not try the two-step move of step 4.
+A tunnel that finds no place by steps 3 and 4 is reported as table full, although loading the whole set group by group would have placed it.
 One VNI was left without a place on one seed, so 2,048 arbitrary VNIs are not guaranteed to fit.
 An insert that finds no bucket after relocation and no free stash entry is rejected by software, which reports the table full.
 
@@ -919,7 +940,9 @@ No delay is therefore safe, and software follows this procedure before it writes
 4. Write node N.
 
 Packets accepted after the acknowledge of step 1 never reach N, and those accepted before it were open when the marker was set.
-DRAINED stays 0 for as long as the copy link of slice k is held back.
+DRAINED stays 0 for as long as the copy link of slice k is held back, which has no time limit.
+Software that cannot wait bounds its polling, leaves N unlinked and writes the new content into another free node instead.
+N can be used once a later marker has drained.
 
 Concurrent requests
 ===================
@@ -947,11 +970,17 @@ Concurrent requests
    * - A commit to one slice
      - The other slices are not affected.
    * - A DISP write during traffic
-     - A request displaced after the write uses the new value. A request in flight uses either.
+     - A request displaced after the write uses the new value. A request in flight uses either, and one displaced before the write is read with its old row even if it waits at the bank after the acknowledge.
+   * - Two tunnels of one group with the same bank and tag while the group moves
+     - They never trade rows, because step 3 of Inserting a tunnel refuses such a value. A tag compare then finds only the source's own entry.
    * - A counter event in the cycle in which the counter is read
      - The value read is the one before or after the event.
    * - A marker set while DRAINED bit k is already 0
      - The new marker replaces the old, and the bit returns to 1 when every context open at the new marker has retired.
+   * - A marker set in the cycle in which a context retires
+     - The context counts as retired before the marker.
+   * - A header transferring at the edge at which a marker is set
+     - The header counts as accepted after the marker.
    * - An unlinked flood node rewritten while a packet may still follow the old pointer
      - The packet can emit the new node's members. Software must use the drain procedure.
    * - A VNI in both the table and the stash
@@ -978,7 +1007,7 @@ Core reset
    * - When
      - Outcome
    * - ``core_rst_n`` falls
-     - ``hdrK_ready`` and ``cpK_valid`` fall at once, without waiting for an edge, so no header or copy transfers at the first edge after assertion. A copy that was offered is withdrawn.
+     - ``hdrK_ready`` and ``cpK_valid`` fall within 690 ps, without waiting for an edge. An edge inside that time can still carry one header, which is lost, or one copy, which is delivered. A copy that was offered is withdrawn.
    * - While asserted
      - No header or copy transfers and the core raises no register acknowledge. Every packet in flight is lost, and the egress pipeline may have received only some copies of a packet.
    * - Cleared
@@ -986,11 +1015,11 @@ Core reset
    * - Kept
      - Every table, the stash, the displacement table, the staging words and the core's read data. A row is never written in part by a reset.
    * - Register access whose acknowledge had reached the ``reg_clk`` synchronizer
-     - The acknowledge still reaches ``cfg_ack`` (a late acknowledge), with the data read before the reset, which the core keeps. The request is retired in ``reg_clk`` and the access is not performed again.
+     - The acknowledge still reaches ``cfg_ack`` (a late acknowledge), with the data read before the reset, which the core keeps. The request level falls at the edge that raises ``cfg_ack``, whatever ``cfg_req`` does, so the request is retired before the core takes requests again and the access is not performed again. ``cfg_rdata`` keeps its value however long the master holds ``cfg_req``.
    * - Register access in progress without that
      - It is performed again after the reset with the same operands, which are held in ``reg_clk``. A repeated commit writes the same row with the same data, in every target. A repeated read returns the value at the repeat, so a counter read counts from 0.
    * - Reset ends
-     - ``hdrK_ready`` rises at once with every context free, and a header offered in that first cycle is accepted and handled with the kept tables. The core takes no register request during the first 15 ``core_clk`` cycles after the end, and can take one at the 16th edge. A late acknowledge retires its request within that time, so the core does not see the request again. An access still pending then is performed.
+     - ``hdrK_ready`` rises in the first cycle after the end with every context free, and a header offered in that cycle is accepted and handled with the kept tables. The core takes no register request during the first 15 ``core_clk`` cycles after the end, and can take one at the 16th edge. A late acknowledge retires its request within that time, 4.4 ns before the core first samples it (Kittiwake-MRE Specification, section Register port after a core reset), so the core does not see the request again. An access still pending then is performed.
 
 Register-port reset
 -------------------
@@ -1002,7 +1031,7 @@ Register-port reset
    * - When
      - Outcome
    * - ``reg_rst_n`` falls
-     - ``cfg_ack`` falls at once.
+     - ``cfg_ack`` falls at once, and the port takes no new request until the reset ends. A request that the port first sees at an edge less than 690 ps after the assertion may still be taken, and is then performed once or not at all.
    * - While asserted
      - The request and acknowledge levels are cleared, and no access taken before the reset is acknowledged. An access that the core has started is completed. An access that the core has not started is performed once if the core sees its request before the cleared level reaches it, and otherwise not at all. Traffic, tables and registers are not affected.
    * - Reset ends

@@ -60,7 +60,7 @@ Units
    * - ``mre_context_file``
      - ``CONTEXTS`` entries of about 260 bits, one clock gate per entry.
    * - ``mre_walker``
-     - Node queue, member filter, flood list (``mre_flood_list``), header buffer (``mre_header_buffer``), copy register.
+     - Node queue, member filter, copy emitter, flood list (``mre_flood_list``), header buffer (``mre_header_buffer``), copy queue and copy register (``mre_copy_output``).
    * - ``mre_slice_table_port``
      - Table link from the top, drain marker.
    * - ``mre_slice_counters``
@@ -112,9 +112,12 @@ The budget below is for a packet that meets no contention at the top.
    * - 17 to 18
      - ``mre_walker``
      - Context taken in acceptance order, members of its prefetched first node filtered.
-   * - 19 to 20
+   * - 19
      - ``mre_walker``
-     - Header buffer read, copy registered.
+     - Copy pushed into the copy queue, its header read from the header buffer.
+   * - 20
+     - ``mre_walker``
+     - Header from the macro output, copy register loaded from the queue.
    * - 21
      - ``mre_walker``
      - ``cp_valid`` high, copy transfers at the end of the cycle when ``cp_ready`` is high.
@@ -123,12 +126,17 @@ First copy
 ----------
 
 First-copy latency is counted in ``core_clk`` edges from the edge at which the header transfers to the edge at which its first copy transfers, with ``cp_ready`` held high.
-For a packet whose first node holds a passing member, and without contention at the top, the latency is 21 cycles against the required bound of 24 (latency run, Testbench, coverage and mutants).
+For a packet whose first node holds a passing member, without contention at the top and with a copy link free of earlier packets' copies, the latency is 21 cycles against the required bound of 24 (latency run, Testbench, coverage and mutants).
 
 No design meets a fixed bound for any number of dropped nodes, so the bound holds for that condition only.
 Each node ahead of the first passing member that is wholly dropped adds a fixed cost of ``D`` cycles, the time to read, filter and discard one node, which does not depend on the packet.
 The latency run measures ``D`` = 1 cycle (Testbench, coverage and mutants).
 A packet with n such nodes therefore has its first copy within 21 + n cycles without contention.
+
+Copies leave a slice in acceptance order at one a cycle, so an earlier packet's copies also delay the first copy.
+A packet's first copy transfers no earlier than the later of 21 cycles after its acceptance and one cycle after the previous packet's last copy.
+A packet accepted one cycle behind a packet of n copies therefore has its first copy after max(21, 20 + n) cycles, which is 25 behind five copies.
+The egress scheduler must allow for this, because the bound of 24 is stated for a link free of earlier copies.
 
 Residence and start interval
 ----------------------------
@@ -153,10 +161,42 @@ Eight credits on each lookup link cover the 5- and 6-cycle round trips at one re
 Retirement
 ----------
 
-Every context retires in order through the walker, after its last copy or, for a packet that makes no copy, once all its lookups have returned.
+Every context retires in order through the walker, in the cycle after its last copy transfers or, for a packet that makes no copy, once all its lookups have returned and its end has passed the copy queue.
 A packet makes no copy when its header is malformed, its VNI misses, its list is empty or every member is dropped.
 A context is never freed while a response may still arrive for it, because responses are routed by context number.
 A walk stops after 512 nodes, the size of the flood list, so a list that loops cannot stall the slice.
+
+Copy queue
+----------
+
+The copy emitter pushes one entry a cycle into the copy queue (``mre_copy_output``).
+An entry is a copy, or an end token without a copy for a packet whose final node passes no member (a packet that makes no copy included).
+The header buffer is read once for each copy, in the cycle in which the copy is pushed, and the macro output is valid in the next cycle only.
+The queue therefore holds the header in the entry's slot once it has arrived, so ``cp_ready`` never reaches the macro's address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Content
+   * - Slots
+     - Two, each of 135 bits (descriptor, context number, copy and end flags) and the 512-bit header, behind clock gates.
+   * - Copy register
+     - ``cp_hdr``, ``cp_desc`` and ``cp_valid``, loaded from the first slot when that slot is popped.
+   * - Push
+     - Allowed while fewer than two slots are full, from the registered count alone, so ``cp_ready`` has no path into the walk. The emitter and then the walk wait while the queue is full.
+   * - Pop
+     - When the copy register is empty or its copy transfers. ``cp_ready`` at the pin, ANDed with ``port_open``, enables the clock gates of the copy register and the slots, and every data select follows registered state.
+   * - Release
+     - The context is released in the cycle after its last copy transfers, or after its end token leaves the copy register.
+   * - Core reset
+     - The clear empties the queue and the copy register. Slot contents are never read unless counted, so they are not cleared and the queue's clock gates are not forced open.
+
+Because the count that allows a push is registered, one push is always in flight when the queue fills.
+Two slots are therefore the fewest that keep one copy a cycle, and copies transfer at every edge from the one at which ``cp_ready`` returns.
+With ``cp_ready`` held low the queue and the copy register hold three copies, after which the emitter, the walk and then ``hdr_ready`` wait.
+``cp_ready`` reaches only clock-gate enables and a few control flip-flops, within the 379 ps that the slice has from its pin (see Clocks and timing), and the copy pins are driven straight from the copy register.
 
 Context file
 ------------
@@ -177,6 +217,9 @@ A slice sends a request only when it holds a credit, and its credits equal the s
 Requests for the same row that wait at one bank in the same cycle are served by one read, whose data goes to every requester.
 A flooded packet usually reaches all four pipes together, and without this the four slices would serialize on one VTEP bank and then one segment bank.
 Before a VTEP request reaches its bank, the displacement table (``mre_vtep_displacement``, 128 entries of 8 bits) replaces its row by the row XOR the entry that the request's seven select bits choose.
+The top registers the request, displaces it in the next cycle and passes it to the crossbar's input register, so requests wait at the banks with their rows already displaced.
+Each crossbar holds a queue of 8 requests for each slice, one for each credit, and serves it in order.
+With all four slices holding their 8 VTEP credits on one bank, a request displaced just before a DISP write can wait about 32 cycles before its bank is read.
 
 ``mre_register_port`` takes the register port's address, data and direction into ``reg_clk`` flip-flops when ``cfg_req`` rises, and passes the request to ``core_clk`` as a level.
 Two-flop synchronizers carry the request and its acknowledge.
@@ -232,10 +275,10 @@ Memories
 That gives 32 macros in the slices and 8 at the top.
 Each macro stands behind a wrapper (``mre_sram_256x128``, ``mre_sram_1r1w_64x256``, ``mre_sram_256x64``, ``mre_sram_64x256``).
 
-The header buffer is written once for each packet and read once for each copy.
+The header buffer is written once for each packet and read once for each copy, as the copy is pushed into the copy queue.
 A single-port buffer cannot take both at one copy a cycle, so it uses a two-port macro.
 The kit ships none, and the project generates its LEF, Liberty and model from the figures of ``fakeram7_64x256``, with the same size and pin layer, a write port and a read port.
-A row is never read in the cycle it is written (the header is written in cycle 3 and first read in cycle 18).
+A row is never read in the cycle it is written (the header is written in cycle 3 and first read in cycle 19).
 
 A one-entry-a-row VTEP table would leave about a third of 1,024 random tunnels without a place.
 Two entries a row under an invertible hash still leave about 106 without a place, since the count of tunnels on a row is close to Poisson with mean 1 and a row keeps 0.368 + 2 x 0.264 = 0.896 of them on average.
@@ -249,9 +292,10 @@ Contexts
 
 ``CONTEXTS`` is the same in all four slices and was set after the first synthesis of the whole slice.
 The peak workload starts a two-copy packet every 2 cycles in each slice.
-Such a packet holds its context for about 23 cycles, so a slice needs at least 23 / 2 = 11.5, that is 12 contexts.
-The allowed range is therefore 12 to 20.
-If the one-copy residence grows to 24 cycles, the minimum becomes 13.
+A one-copy packet holds its context for 23 cycles and each further copy adds one, so a two-copy packet holds it for 24 cycles.
+A slice therefore needs at least 24 / 2 = 12 contexts, and the allowed range is 12 to 20.
+At 12 contexts the workload is met with no margin, and a single cycle of ``hdr_ready`` low for a VNI bucket write already costs rate.
+Any further pipeline stage raises the minimum to 13.
 
 Within that range, ``CONTEXTS`` takes the value for which the whole design as placed comes nearest 280,000 cells.
 At 16 contexts the slice synthesized to 29,482 cells, and the design as placed came to about 175,000 cells (Slice, first synthesis and placement).
@@ -270,7 +314,7 @@ Cells and area
      - Macros
      - Outline
    * - ``mre_slice`` at 20 contexts
-     - 35,620 synthesized (12,852 registers), 50,202 routed and 3,997 taps
+     - 35,620 synthesized (12,852 registers), 49,693 in the final netlist and 3,997 taps
      - 8, 11,540 um2
      - 150.012 x 212.22 um (770 rows), 65.7% utilized
    * - ``mre_top``
@@ -278,7 +322,8 @@ Cells and area
      - 8, 9,030 um2, and the four slices
      - 625.212 x 312.66 um, 72.9% utilized
 
-The figures are from Slice, second routed layout, and Top, first routed layout; utilization counts cells, taps and macros over the core.
+The figures are from Slice, second routed layout, and Top, first routed layout, and utilization counts cells, taps and macros over the core.
+That record counts 50,202 slice cells at its ECO stage, while the slice's final netlist holds 49,693 cells without taps, fillers and decaps, and the totals use the netlist figure.
 The routed design is therefore 4 x 49,693 + 39,966 = 238,738 cells in the final netlists, below the plan's 280,000 even at the largest allowed ``CONTEXTS``.
 Both levels stay well under the 110,000 cells that one sign-off run can take on this machine.
 
@@ -323,8 +368,8 @@ At the top these run on M2, M4 and M6, and the segment banks block M1 to M4 over
 A band of 55 um offers only about 1,150 such tracks across the bank row, too few for 1,400 wires.
 Each micron of band above the banks adds M2, M4 and M6 tracks at pitches of 36, 48 and 64 nm, about 64 tracks.
 The 20 um added above the bank row in a 75 um band gives about 1,280 more tracks, so even with half of them taken by the top's own logic the band offers about 1,800 tracks for the 1,400 wires.
-The band as built is 95.04 um high, yet the global route of the top's first placement still overflows by 23 tracks at the bank row (Top, first placement).
-This is open, and the top has not been routed.
+The band as built is 95.04 um high, yet the global route of the top's first placement still overflowed by 23 tracks at the bank row (Top, first placement).
+The routed top has no router violation (Top, first routed layout).
 
 Inside the slice
 ----------------
@@ -414,7 +459,12 @@ At the slow corner a stage has 690 - 21 = 669 ps, and with the 5% derate on cell
 An SRAM read takes about 240 ps of the 669 with its derate, which leaves about 430 ps for the wire to a register and its setup, too little for a wide compare or multiplexer.
 Every SRAM output is therefore registered before any wide logic.
 A slice boundary signal has a register on each side, so the wire between them has a whole stage, and the crossbar round trip gives each crossing of the top a stage of its own.
-A VTEP request needs one more stage at the top: from a slice's pin, up to 300 um of wire and the 128-way displacement read took about 490 ps against the 425 ps that were left, so the top registers the request and reads the table in the next cycle.
+A VTEP request needs one more stage at the top.
+By the budgets, the top's side of a north link has 690 - 276 - 21 = 393 ps from the slice pin to the crossbar's input register.
+In Top, first routed layout, where the slice is timed by its model and its request leaves the pin earlier than its budget, 425 ps were left on that path.
+The pin, up to 300 um of wire and the 128-way displacement read took about 490 ps, more than either, so the top registers the request and reads the table in the next cycle.
+The slice knows the select bits at the end of cycle 2, a cycle before the request, so sending them a cycle ahead would let the top read the table without the stage and give back a cycle of residence.
+That would change the slice's link, and it has not been done.
 The header and copy pins connect to the slices without a top register, so the slice has 690 - 290 - 21 = 379 ps between its pin and its port register.
 The SRAM read figure rests on the kit's typical-only views and is an estimate.
 The SRAM macros, whose views are typical only, take a derate of 10%, twice that of the cells.
@@ -483,14 +533,51 @@ Resets
 
 Each level has its own synchronizer, ``mre_reset_sync``, for every clock (one in each slice for ``core_clk``, and one for each clock at the top).
 Two flip-flops with asynchronous assertion and synchronous release give a gate, which passes through two more plain flip-flops to give the synchronous clear, ``rst_clear``.
-The asynchronous assertion only closes the ports (``port_open`` falls at once, and ``hdr_ready``, ``cp_valid`` and the core-side acknowledge are ANDed with it after their flip-flops).
+``port_open`` is the gate ANDed with the inverted clear.
+It falls at once when the raw reset asserts and rises with the end of the clear, at the fourth edge that samples the raw reset high.
+The asynchronous assertion only closes the ports.
+``hdr_ready``, ``cp_valid``, the core-side acknowledge and ``cfg_ack`` are ANDed with ``port_open`` after their flip-flops, and the register port raises its request level to the core only while its own ``port_open`` is high.
 The clear itself is synchronous and follows two edges later, so a reset that asserts close to an edge never reaches a table's write controls through a clear that arrives in mid-cycle.
-The ports open again only after the clear has ended.
+The flip-flop behind ``hdr_ready`` is set by the clear, so ``hdr_ready`` rises in the first cycle after the reset.
+
+Paths from the raw resets are bounded to 690 ps, so the ports close within 690 ps of the assertion.
+An edge inside that time can still see a port open and carry one transfer (a header that is then lost, a copy that is delivered, or a register request that is performed once or not at all).
 
 A reset of ``core_clk`` alone clears every context, pending lookup, credit, queue and counter, and the table writer.
 It keeps the contents of every table (the stash too), the displacement registers, the staging words and the core's read-data register.
 A reset of ``reg_clk`` alone clears the register port's handshake and nothing else, so traffic goes on.
 Kittiwake-MRE Interface, section Resets, gives the outcome at the ports of each reset at any point.
+
+Register port after a core reset
+--------------------------------
+
+The core takes no register request in the first 15 cycles after a core reset ends, so that a late acknowledge retires its request in ``reg_clk`` before the core can see it again.
+The ``reg_clk`` side lowers its request level at the edge at which it first sees the synchronized acknowledge, whatever ``cfg_req`` does, because the master's phase 3 has no time limit.
+The 16 cycles hold for the shortest core reset, asserted at t0 and held for two cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Time after t0
+   * - Core-side acknowledge masked, at most the bound on reset paths
+     - 0.69 ns
+   * - Latest capture of that acknowledge by the first ``reg_clk`` synchronizer flip-flop
+     - 0.69 ns
+   * - Request level lowered, two ``reg_clk`` edges later
+     - 0.69 + 2 x 4.0 = 8.69 ns
+   * - Raw reset released after two cycles
+     - 1.38 ns
+   * - Reset ends at the fourth edge that samples the raw reset high
+     - 1.38 + 3 x 0.69 = 3.45 ns
+   * - First request-synchronizer flip-flop samples the level for the 16th edge (14th edge)
+     - 3.45 + 14 x 0.69 = 13.11 ns
+   * - Core can take a request (16th edge)
+     - 3.45 + 16 x 0.69 = 14.49 ns
+
+The level is therefore low 13.11 - 8.69 = 4.4 ns before the core first samples it, or 3.7 ns after the 690 ps bound on paths between the clocks.
+The core's read-data register is kept through the reset, and ``cfg_rdata`` is a ``reg_clk`` register loaded once, at the edge that raises ``cfg_ack``, so it keeps its value for the rest of the handshake.
 
 Power
 =====
@@ -551,7 +638,7 @@ It is written from this specification and Kittiwake-MRE Interface, not from the 
      - Two-member nodes with every member passing, so each slice starts a packet every 2 cycles, reads a top table every cycle and emits a copy every cycle. Keys are spread so that no two slices meet on a bank.
      - ``FIGURE copy_rate_pct`` and ``FIGURE table_read_pct``, the lowest slice's copies and table reads per cycle in percent over the steady window (goal 99 or more)
    * - latency
-     - Single packets without contention, some with one to three wholly dropped leading nodes, which give ``D``.
+     - Single packets without contention, some with one to three wholly dropped leading nodes, which give ``D``. Then a packet one cycle behind a packet of 1 to 8 copies, whose first copy must follow after max(21, 20 + n) cycles.
      - ``FIGURE first_copy_latency``, the largest over packets whose first node holds a passing member (goal 24 or less), and ``FIGURE dropped_node_cycles``, which is ``D``
    * - one_copy
      - One-member flood lists without contention.
@@ -563,19 +650,19 @@ It is written from this specification and Kittiwake-MRE Interface, not from the 
      - Random traffic at all 13 inner offsets, with drops, empty lists and back-pressure, on three seeds. Checks every copy and that every context comes back.
      - nothing
    * - table_writes
-     - Table writes to one slice and to all four during traffic, row rewrites under lookups, and tunnels moved by displacement during traffic.
+     - Table writes to one slice and to all four during traffic, row rewrites under lookups, and tunnels moved by displacement during traffic. A group move of 10.0.0.1 and 10.67.158.251, which share bank and tag, beside tunnels of another group, checking that every tunnel hits its own entry in every state of the move.
      - nothing
    * - errors
      - Every malformed case, VNI and VTEP misses, lists that loop to the walk bound, and the counters.
      - nothing
    * - core_reset
-     - ``core_rst_n`` alone in mid-traffic at several phases of the register handshake, with transfers offered, and an access in the first cycle after the reset ends.
+     - ``core_rst_n`` alone in mid-traffic at several phases of the register handshake, with transfers offered, and an access in the first cycle after the reset ends. A header offered after release must transfer at the fifth edge, not earlier. Resets swept across a counter read's acknowledge with a master that keeps ``cfg_req`` high, checking that ``cfg_rdata`` does not change.
      - nothing
    * - reg_reset
-     - ``reg_rst_n`` alone in the same way.
+     - ``reg_rst_n`` alone in the same way, and a DISP write whose ``cfg_req`` rises in the cycle in which the reset asserts, which must not be performed.
      - nothing
    * - drain
-     - Flood-node reuse by the drain-marker procedure under long back-pressure.
+     - Flood-node reuse by the drain-marker procedure under long back-pressure. Then the only open context of each slice released at delays swept across the marker's arrival, after which DRAINED must return to 1 with no further traffic.
      - nothing
 
 At 20 contexts the workload run gives a copy rate and a table-read rate of 100% (Testbench, coverage and mutants).
