@@ -184,6 +184,15 @@ ci-function:
 	  --out $(BUILD)/signoff/mre_slice.function
 	signoff run signoff/mre_top.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_THREADS) \
 	  --out $(BUILD)/signoff/mre_top.function
+	$(MAKE) mutant-proofs
+
+# Two surviving mutants change no port of the design in any run that the
+# interface allows, which a proof of each shows. The control task of each
+# proof drops an assumption and must fail.
+.PHONY: mutant-proofs
+mutant-proofs:
+	cd tests/cases/mutant_proofs/vni_hit && sby -f --prefix $(abspath $(BUILD))/mutant_proofs/vni_hit vni_hit.sby
+	cd tests/cases/mutant_proofs/context_meta && sby -f --prefix $(abspath $(BUILD))/mutant_proofs/meta meta.sby
 
 # Both levels to their routed, final databases; the top is made by a second
 # make, which then finds the slice's views.
@@ -240,5 +249,5 @@ signoff:
 	signoff run signoff/mre_top.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/mre_top
 	$(MAKE) targets
 
-targets: check routed scan-shift slvt-share mre_top-grid-check equiv utilization flat-timing ir-maps
+targets: check routed scan-shift slvt-share mre_top-grid-check equiv utilization flat-timing ir-maps mutant-proofs
 	$(reset_sim)

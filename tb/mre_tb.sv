@@ -33,6 +33,8 @@ module mre_tb;
   localparam int WALK_BOUND = 512;
   localparam int FIRST_COPY_BOUND = 24;
   localparam int DROPPED_NODE_CYCLES = 1;
+  localparam int CHAIN_NODES = 24;
+  localparam int CHAIN_GAP = 16;
   localparam real WATCHDOG_NS = 60000.0;
   localparam real REG_PERIOD_NS = 4.0;
 
@@ -1737,6 +1739,116 @@ module mre_tb;
                      latency_dropped.size()));
       $display("FIGURE first_copy_latency %0d", base);
       $display("FIGURE dropped_node_cycles %0d", cost);
+      check_malformed_rotation(vnis[0]);
+      check_latency_behind_copies(vnis[0], sources[0], base);
+    endtask
+
+    // A context keeps the flood head of its previous packet. Behind a long walk, a malformed header that
+    // prefetched that node would wait for a free cycle of the flood list and hold up the next packet, so
+    // the malformed header is sent into every context in turn and the next packet must see the same delay.
+    static task automatic check_malformed_rotation(bit [23:0] vni_single);
+      bit [31:0] sources [4];
+      bit [23:0] vni_chain;
+      packet_c following [4];
+      int delay;
+      int reference;
+      vni_chain = 24'h0A7000;
+      for (int n = 0; n < CHAIN_NODES; n++) begin
+        node_write(ALL, 100 + n, member(1'b1, 1'b0, 1 + n % 4, 21'h70000 + 21'(n)), 29'b0, 29'b0, 29'b0, 101 + n,
+                   n == CHAIN_NODES - 1);
+      end
+      vni_insert(ALL, vni_chain, 16'h0707, 100, 1'b1);
+      for (int k = 0; k < 4; k++) begin
+        sources[k] = tunnel_source(k, 90 + 5 * k, 0, 40 + k);
+        segment_write(40 + k, 64'h0, ~64'h0, 24'h040040 + 24'(k));
+        vtep_insert(sources[k], 40 + k);
+      end
+
+      // three contexts a round, so the malformed header meets every context
+      reference = -1;
+      for (int round = 0; round <= contexts; round++) begin
+        for (int k = 0; k < 4; k++) begin
+          send(k, make_flow(vni_chain, sources[k]));
+        end
+        wait (send_queue[0].size() == 0 && send_queue[1].size() == 0 && send_queue[2].size() == 0 &&
+              send_queue[3].size() == 0);
+        // the malformed header reaches the node queue while the chain is walked
+        wait_cycles(CHAIN_GAP);
+        for (int k = 0; k < 4; k++) begin
+          send(k, make_flow(vni_chain, sources[k], -1, 0, 1 + round % FAULT_KINDS));
+          send(k, make_flow(vni_single, sources[k]));
+        end
+        stop_sources();
+        for (int k = 0; k < 4; k++) begin
+          following[k] = in_flight[k][$];
+        end
+        while (!all_complete()) begin
+          @(posedge core_clk);
+        end
+        wait_cycles(12);
+        retire_all();
+        for (int k = 0; k < 4; k++) begin
+          delay = int'(following[k].first_copy_cycle - following[k].accepted_cycle);
+          if (reference < 0) begin
+            reference = delay;
+          end else if (delay != reference) begin
+            fail($sformatf("slice %0d, round %0d: first copy behind a malformed header after %0d cycles, %0d before", k,
+                           round, delay, reference));
+          end
+        end
+      end
+      note($sformatf("a packet behind a malformed header and a walk of %0d nodes: first copy after %0d cycles",
+                     CHAIN_NODES, reference));
+    endtask
+
+    // Copies leave in acceptance order at one a cycle, so a packet accepted one cycle behind a packet of
+    // n copies has its first copy after the larger of base and base - 1 + n cycles.
+    static task automatic check_latency_behind_copies(bit [23:0] vni_single, bit [31:0] source, int base);
+      bit [23:0] vni_many;
+      packet_c ahead;
+      packet_c behind;
+      int slice;
+      int expected;
+      int behind_five;
+      vni_many = 24'h0A7100;
+      behind_five = 0;
+      node_write(ALL, 201, 29'b0, 29'b0, 29'b0, 29'b0, 0, 1'b1);
+      node_write(ALL, 200, 29'b0, 29'b0, 29'b0, 29'b0, 0, 1'b1);
+      vni_insert(ALL, vni_many, 16'h0808, 200, 1'b1);
+      for (int copies = 1; copies <= 8; copies++) begin
+        node_write(ALL, 201, member(copies > 4, 1'b0, 1, 21'h71001), member(copies > 5, 1'b0, 2, 21'h71002),
+                   member(copies > 6, 1'b0, 3, 21'h71003), member(copies > 7, 1'b0, 4, 21'h71004), 0, 1'b1);
+        node_write(ALL, 200, member(1'b1, 1'b0, 1, 21'h70001), member(copies > 1, 1'b0, 2, 21'h70002),
+                   member(copies > 2, 1'b0, 3, 21'h70003), member(copies > 3, 1'b0, 4, 21'h70004), 201,
+                   copies <= 4);
+        slice = copies % 4;
+        send(slice, make_flow(vni_many, source));
+        send(slice, make_flow(vni_single, source));
+        stop_sources();
+        ahead = in_flight[slice][in_flight[slice].size() - 2];
+        behind = in_flight[slice][in_flight[slice].size() - 1];
+        while (!all_complete()) begin
+          @(posedge core_clk);
+        end
+        wait_cycles(12);
+        retire_all();
+        if (behind.accepted_cycle != ahead.accepted_cycle + 1) begin
+          fail($sformatf("bench: headers accepted %0d cycles apart, not 1",
+                         behind.accepted_cycle - ahead.accepted_cycle));
+        end
+        expected = base - 1 + copies;
+        if (copies == 5) begin
+          behind_five = int'(behind.first_copy_cycle - behind.accepted_cycle);
+        end
+        if (int'(ahead.first_copy_cycle - ahead.accepted_cycle) != base ||
+            int'(behind.first_copy_cycle - behind.accepted_cycle) != expected) begin
+          fail($sformatf("behind a packet of %0d copies: first copies after %0d and %0d cycles, expected %0d and %0d",
+                         copies, ahead.first_copy_cycle - ahead.accepted_cycle,
+                         behind.first_copy_cycle - behind.accepted_cycle, base, expected));
+        end
+      end
+      note($sformatf("first copy %0d cycles after acceptance behind a packet of 5 copies accepted a cycle earlier",
+                     behind_five));
     endtask
 
     static function automatic int pool_port();
@@ -2073,6 +2185,128 @@ module mre_tb;
         node_write(ALL, 60, member(1'b1, 1'b0, 9, 21'h6000), 29'b0, 29'b0, 29'b0, 0, 1'b1);
       end
       drain();
+      move_aliasing_group(vnis[1]);
+    endtask
+
+    // lookup of a source in the shadow under a given displacement of its group
+    static function automatic bit hits_own(bit [31:0] source, int segment, bit [7:0] displacement);
+      bit [31:0] mixed;
+      bit [7:0] row;
+      bit [31:0] entry;
+      mixed = vtep_mix(source);
+      row = mixed[9:2] ^ displacement;
+      for (int e = 0; e < 2; e++) begin
+        entry = vtep_row[mixed[1:0]][row][32*e +: 32];
+        if (vtep_known[mixed[1:0]][row] && entry[31] && entry[30:9] == mixed[31:10]) begin
+          return entry[8:1] == 8'(segment);
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // tunnels still hit their own entries under every displacement that a lookup in flight may use
+    static function automatic void check_own_entries(bit [31:0] sources [4], int segments [4], bit [7:0] old_value,
+                                                     bit [7:0] new_value, string step);
+      bit [31:0] mixed;
+      for (int i = 0; i < 4; i++) begin
+        mixed = vtep_mix(sources[i]);
+        if (!hits_own(sources[i], segments[i], (i < 2) ? old_value : disp_value[mixed[16:10]]) ||
+            !hits_own(sources[i], segments[i], (i < 2) ? new_value : disp_value[mixed[16:10]])) begin
+          fail($sformatf("group move, %s: source %h does not hit its own entry under displacement %h or %h", step,
+                         sources[i], old_value, new_value));
+        end
+      end
+    endfunction
+
+    // 10.0.0.1 and 10.67.158.251 share bank 1, group 0x21 and their tag, in rows 0x48 and 0x25, and each
+    // row also holds a tunnel of group 6. A move by 0x6D would swap the two rows, so one source would hit
+    // the other's entry, and neither new place would have room while the old entries stand. The move
+    // takes the first value from 0x6D on that the insert rule allows, during traffic.
+    static task automatic move_aliasing_group(bit [23:0] vni);
+      bit [31:0] sources [4];
+      int segments [4];
+      bit [31:0] mixed;
+      bit [7:0] rows [2];
+      bit [7:0] chosen;
+      bit [7:0] candidate;
+      bit [63:0] value;
+      int taken [2];
+      int used;
+      bit fits;
+      disp_write(8'h21, 8'h00);
+      disp_write(6, 8'h00);
+      sources[0] = 32'h0A00_0001;
+      sources[1] = 32'h0A43_9EFB;
+      sources[2] = tunnel_source(1, 8'h48, 6, 41);
+      sources[3] = tunnel_source(1, 8'h25, 6, 42);
+      for (int i = 0; i < 4; i++) begin
+        segments[i] = 24 + i;
+        segment_write(segments[i], 64'h0, ~64'h0, 24'h0240A0 + 24'(i));
+        vtep_insert(sources[i], segments[i]);
+      end
+      for (int i = 0; i < 2; i++) begin
+        mixed = vtep_mix(sources[i]);
+        rows[i] = mixed[9:2];
+      end
+      if ((rows[0] ^ rows[1]) != 8'h6D) begin
+        fail($sformatf("bench: rows %h and %h of the address pair", rows[0], rows[1]));
+      end
+
+      // no two tunnels of the group with one bank and tag may trade rows, and every new place needs
+      // room with the old entries still in the table
+      chosen = 8'h00;
+      for (int step = 0; step < 255 && chosen == 8'h00; step++) begin
+        candidate = 8'h6D + 8'(step);
+        fits = candidate != 8'h00 && candidate != (rows[0] ^ rows[1]);
+        for (int i = 0; i < 2 && fits; i++) begin
+          value = vtep_row[1][rows[i] ^ candidate];
+          used = int'(value[31]) + int'(value[63]);
+          for (int j = 0; j < i; j++) begin
+            used += int'((rows[j] ^ candidate) == (rows[i] ^ candidate));
+          end
+          fits = used < 2;
+        end
+        if (fits) begin
+          chosen = candidate;
+        end
+      end
+      note($sformatf("group 0x21 moves from displacement 00 to %h, 6D refused", chosen));
+
+      for (int k = 0; k < 4; k++) begin
+        auto_flows[k].delete();
+        for (int i = 0; i < 4; i++) begin
+          auto_flows[k].push_back(make_flow(vni, sources[i]));
+        end
+      end
+      set_traffic(100, 90);
+      source_auto = 4'b1111;
+      wait_cycles(60);
+
+      // new places, displacement, then the old places cleared
+      for (int i = 0; i < 2; i++) begin
+        value = vtep_row[1][rows[i] ^ chosen];
+        taken[i] = value[31] ? 1 : 0;
+        value[32*taken[i] +: 32] = vtep_entry(sources[i], segments[i]);
+        vtep_row_write(1, rows[i] ^ chosen, value);
+        check_own_entries(sources, segments, 8'h00, 8'h00, "new place written");
+      end
+      check_own_entries(sources, segments, 8'h00, chosen, "new places written");
+      wait_cycles(40);
+      disp_write(8'h21, chosen);
+      check_own_entries(sources, segments, 8'h00, chosen, "displacement written");
+      wait_cycles(40);
+      for (int i = 0; i < 2; i++) begin
+        value = vtep_row[1][rows[i]];
+        for (int e = 0; e < 2; e++) begin
+          if (value[32*e + 9 +: 22] == vtep_mix(sources[i]) >> 10) begin
+            value[32*e +: 32] = 32'b0;
+          end
+        end
+        vtep_row_write(1, rows[i], value);
+        check_own_entries(sources, segments, chosen, chosen, "old places cleared");
+      end
+      wait_cycles(100);
+      drain();
     endtask
 
     // drain marker before a node is reused
@@ -2161,6 +2395,49 @@ module mre_tb;
       end
       wait_cycles(300);
       drain();
+      check_marker_at_retirement(make_flow(vni_c, source));
+    endtask
+
+    // Each slice holds one open context with its only copy offered, and the copy is released at a
+    // delay swept across the marker's arrival, one cycle later in each slice. A context that retires in
+    // the cycle in which the marker is set counts as retired before it, so DRAINED must come back with
+    // no further traffic.
+    static task automatic check_marker_at_retirement(flow_t flow);
+      bit [31:0] value;
+      int polls;
+      for (int delay = 0; delay < 28; delay++) begin
+        set_traffic(100, 0);
+        for (int k = 0; k < 4; k++) begin
+          send(k, flow);
+        end
+        wait (cp_valid == 4'b1111);
+        wait_cycles(2);
+        fork
+          reg_write(REG_MARKER, 32'hF);
+          begin
+            wait (cfg_req);
+            repeat (delay) @(posedge core_clk);
+            for (int k = 0; k < 4; k++) begin
+              ready_pct[k] = 100;
+              @(posedge core_clk);
+            end
+          end
+        join
+        polls = 0;
+        value = '0;
+        while (value[3:0] != 4'hF && polls < 6) begin
+          reg_read(REG_DRAINED, value);
+          polls++;
+        end
+        if (value[3:0] != 4'hF) begin
+          fail($sformatf("DRAINED reads %h with every slice idle, copies released %0d cycles after MARKER",
+                         value, delay));
+        end
+        while (!all_complete()) begin
+          @(posedge core_clk);
+        end
+        retire_all();
+      end
     endtask
 
     static task automatic load_reset_tables();
@@ -2255,6 +2532,70 @@ module mre_tb;
       endcase
     endtask
 
+    // Core resets swept across the acknowledge of a counter read, with a master that keeps cfg_req high
+    // long after cfg_ack. A late acknowledge must not be followed by the read again, which would change
+    // cfg_rdata under the master to the cleared count.
+    static task automatic check_slow_master(realtime duration);
+      bit [31:0] earlier;
+      bit [31:0] held;
+      int waited;
+      int late;
+      int repeated;
+      late = 0;
+      repeated = 0;
+      for (int i = 0; i < 16; i++) begin
+        reg_read(REG_COUNT + 16'(COUNT_ACCEPTED), earlier);
+        @(negedge reg_clk);
+        master_busy = 1'b1;
+        cfg_write = 1'b0;
+        cfg_addr = REG_COUNT + 16'(COUNT_ACCEPTED);
+        cfg_req = 1'b1;
+        fork
+          begin
+            #((duration > 18.5) ? duration - 18.0 + 0.8 * i : 0.5 + 0.8 * i);
+            core_reset_pulse(2);
+          end
+          begin
+            waited = 0;
+            while (!cfg_ack && waited < 200) begin
+              @(negedge reg_clk);
+              waited++;
+            end
+            held = cfg_rdata;
+          end
+        join
+        if (!cfg_ack) begin
+          fail($sformatf("slow master, phase %0d: no cfg_ack for a counter read", i));
+        end
+
+        // held well past the 16 cycles in which the core takes no request after its reset
+        repeat (16) begin
+          @(negedge reg_clk);
+          if (!cfg_ack || cfg_rdata != held) begin
+            fail($sformatf("slow master, phase %0d: cfg_ack %0d and cfg_rdata %h with cfg_req held, read %h", i,
+                           cfg_ack, cfg_rdata, held));
+            break;
+          end
+        end
+        cfg_req = 1'b0;
+        repeat (3) @(negedge reg_clk);
+        if (cfg_ack) begin
+          fail($sformatf("slow master, phase %0d: cfg_ack high after cfg_req fell", i));
+        end
+        master_busy = 1'b0;
+        if (held >= earlier) begin
+          late++;
+        end else begin
+          repeated++;
+        end
+      end
+      note($sformatf("slow master: %0d reads answered from before the core reset, %0d performed after it", late,
+                     repeated));
+      if (late == 0) begin
+        fail("bench: no core reset met a late acknowledge in the slow-master sweep");
+      end
+    endtask
+
     // core reset alone: mid-traffic, with copies held, and across register accesses
     static task automatic test_core_reset();
       longint accepted_before [4];
@@ -2296,6 +2637,9 @@ module mre_tb;
       note($sformatf("hdr_ready high %0d edges after core reset release", edges));
       if (edges > 5) begin
         fail($sformatf("hdr_ready rose %0d edges after core reset release", edges));
+      end
+      if (edges < 5) begin
+        fail($sformatf("hdr_ready rose %0d edges after core reset release, before the clear ended", edges));
       end
       wait_cycles(8);
       for (int k = 0; k < 4; k++) begin
@@ -2383,6 +2727,7 @@ module mre_tb;
         join
         finish_access(3, 20 + i, completed, read_data);
       end
+      check_slow_master(duration);
 
       // no access is acknowledged while the core is in reset
       core_rst_n = 1'b0;
@@ -2514,6 +2859,29 @@ module mre_tb;
         join
         reg_expect(REG_ID, DEVICE_ID, "ID after register reset");
         finish_access(1 + i % 3, 40 + i, completed, read_data);
+      end
+
+      // cfg_req raised in the cycle in which the reset asserts, so the port first sees it at an edge in
+      // reset. The master is reset with the port and drops the request after that edge, so the write
+      // must not be performed.
+      for (int i = 0; i < 3; i++) begin
+        reg_read(REG_DISP + 16'(90 + i), value);
+        @(negedge reg_clk);
+        master_busy = 1'b1;
+        cfg_write = 1'b1;
+        cfg_addr = REG_DISP + 16'(90 + i);
+        cfg_wdata = {24'b0, ~value[7:0]};
+        cfg_req = 1'b1;
+        #(0.3 + 0.5 * i);
+        reg_rst_n = 1'b0;
+        @(posedge reg_clk);
+        #(0.5);
+        cfg_req = 1'b0;
+        master_busy = 1'b0;
+        repeat (2) @(posedge reg_clk);
+        #(1.3);
+        reg_rst_n = 1'b1;
+        reg_expect(REG_DISP + 16'(90 + i), value, "DISP after a write first seen in register reset");
       end
       drain();
       for (int k = 0; k < 4; k++) begin
