@@ -1,7 +1,11 @@
 source [file join $::env(FLOW_DIR) common summary.tcl]
 
 # gcell edges whose usage a congestion report puts over their capacity
+# The router writes the report only when some edge is over capacity.
 proc overflowed {report} {
+  if {![file exists $report]} {
+    return 0
+  }
   set source [open $report]
   set text [read $source]
   close $source
