@@ -29,10 +29,17 @@ while {[llength $pending]} {
   }
 }
 
-# each SRAM clock pin joins the leaf net whose driver is nearest
+# Each SRAM clock pin gets a buffer of its own beside the nearest leaf
+# buffer, driven from that buffer's input. An SRAM clock pin weighs as much
+# as a few dozen flip-flops: hung on a leaf net, it slowed the edges of the
+# registers that shared the leaf past the slew limit.
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+set sram_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set sram_inverter [[ord::get_db] findMaster INVx13_ASAP7_75t_R]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set index 0
 foreach pin $::sram_clock_pins {
   lassign $pin inst name
   set iterm [$inst findITerm $name]
@@ -47,26 +54,26 @@ foreach pin $::sram_clock_pins {
       set nearest $net
     }
   }
-  $iterm connect $nearest
-  dict set ::sram_leaves $nearest 1
-  utl::info FLW 942 [format "%s/%s on %s, %.1f um from its driver" [$inst getName] $name \
-    [$nearest getName] [expr {$best / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
-}
-
-# An SRAM clock pin weighs as much as a few dozen flip-flops, and the tree
-# sized the leaf buffer before the pin was there: one such leaf reached
-# 186 ps of slew at the typical corner. Each leaf that takes SRAM pins gets
-# a strong buffer.
-set leaf_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
-if {[info exists ::sram_leaves]} {
-  foreach net [dict keys $::sram_leaves] {
-    set driver [[$net getFirstOutput] getInst]
-    if {[string match BUF* [[$driver getMaster] getName]]} {
-      utl::info FLW 943 "[$driver getName]: [[$driver getMaster] getName] to [$leaf_buffer getName] for its SRAM clock pins"
-      $driver swapMaster $leaf_buffer
-    }
+  set leaf_driver [[$nearest getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set master $sram_buffer
+  if {[regexp {^(INV|CKINV)} [[$leaf_driver getMaster] getName]]} {
+    set master $sram_inverter
   }
+  set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[$leaf_driver getLocation]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 942 [format "%s/%s on its own buffer beside %s, %.1f um from the pin" [$inst getName] $name \
+    [$leaf_driver getName] [expr {$best / double($dbu)}]]
+  incr index
 }
+global_connect
+
 if {![env_var_equals CLOCK_CELLS_UNDER_STRAPS 0]} {
   clock_cells::on_straps 1
 }
