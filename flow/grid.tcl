@@ -20,6 +20,13 @@ namespace eval grid {
   variable m6_pitch 5.4
   variable m6_offset 0.513
 
+  # M7, north-south, the top's straps over the slices; centres from the
+  # die origin. A slice's supply pins are where these land on its M6.
+  variable m7_width 0.544
+  variable m7_pitch 10.8
+  variable m7_vss_offset 2.7
+  variable m7_vdd_offset 8.1
+
   # Via cut pitches for the top's straps above M6. pdngen's own arrays
   # break the kit's via spacing there (V6 45 nm).
   variable v6_cut_pitch 0.078
