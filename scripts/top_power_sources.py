@@ -6,12 +6,14 @@ import re
 from pathlib import Path
 
 PAD_UM = 16.0
+BAR_UM = 1.8
 LAYER = "M9"
 NETS = ("VDD", "VSS")
 
-# A bump touches its whole pad, so each pad is fed at a 3 x 3 array of
-# points over it rather than at its centre alone.
-SPREAD_UM = (-6.0, 0.0, 6.0)
+# A pad is five north-south bars crossed by five east-west ones, and the
+# bump contacts the whole pad. Each north-south bar is fed at one point,
+# between two crossing bars, so that the point lies on that bar alone.
+POINT_OFFSET_UM = -(PAD_UM - BAR_UM) / 8
 
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
@@ -44,8 +46,8 @@ def pads(text):
             if layer == LAYER:
                 boxes.append(tuple(float(value) for value in corners))
         for x0, y0, x1, y1 in boxes:
-            if abs((x1 - x0) / units - PAD_UM) < 1e-3 and abs((y1 - y0) / units - PAD_UM) < 1e-3:
-                found[head.group(1)].add(((x0 + x1) / 2 / units, (y0 + y1) / 2 / units))
+            if abs((x1 - x0) / units - BAR_UM) < 1e-3 and abs((y1 - y0) / units - PAD_UM) < 1e-3:
+                found[head.group(1)].add(((x0 + x1) / 2 / units, (y0 + y1) / 2 / units + POINT_OFFSET_UM))
     return found
 
 
@@ -57,12 +59,12 @@ def main():
     found = pads(args.def_file.read_text())
     for net in NETS:
         if not found[net]:
-            raise SystemExit(f"no {PAD_UM:g} um {LAYER} pads of {net} in {args.def_file}")
+            raise SystemExit(f"no {PAD_UM:g} um {LAYER} pad bars of {net} in {args.def_file}")
 
-    print(f"# {len(found['VDD'])} VDD and {len(found['VSS'])} VSS bump pads of {args.def_file.name}")
+    print(f"# {len(found['VDD'])} VDD and {len(found['VSS'])} VSS pad bars of {args.def_file.name}")
     print("[power]")
     for net in NETS:
-        points = [(x + dx, y + dy) for x, y in sorted(found[net]) for dx in SPREAD_UM for dy in SPREAD_UM]
+        points = sorted(found[net])
         print(f"sources.{net} = [")
         for x, y in points:
             print(f'  ["{LAYER}", {x:.3f}, {y:.3f}],')

@@ -118,657 +118,370 @@ scheme = "qualified"
 from = ["u_table_writer.access_rdata*"]
 reason = "read data is held by the core from its acknowledge until the next request, and the register port takes it only after the acknowledge level has passed u_ack_sync"
 
-# fed at the bump pads of the 50 um array, as scripts/top_power_sources.py finds them in the top's layout
+# fed at the bump pads of the 50 um array, one point on each north-south bar of a pad, as
+# scripts/top_power_sources.py finds them in the top's layout
 [power]
 sources.VDD = [
-  ["M9", 31.606, 25.330],
-  ["M9", 31.606, 31.330],
-  ["M9", 31.606, 37.330],
-  ["M9", 37.606, 25.330],
-  ["M9", 37.606, 31.330],
-  ["M9", 37.606, 37.330],
-  ["M9", 43.606, 25.330],
-  ["M9", 43.606, 31.330],
-  ["M9", 43.606, 37.330],
-  ["M9", 31.606, 125.330],
-  ["M9", 31.606, 131.330],
-  ["M9", 31.606, 137.330],
-  ["M9", 37.606, 125.330],
-  ["M9", 37.606, 131.330],
-  ["M9", 37.606, 137.330],
-  ["M9", 43.606, 125.330],
-  ["M9", 43.606, 131.330],
-  ["M9", 43.606, 137.330],
-  ["M9", 31.606, 225.330],
-  ["M9", 31.606, 231.330],
-  ["M9", 31.606, 237.330],
-  ["M9", 37.606, 225.330],
-  ["M9", 37.606, 231.330],
-  ["M9", 37.606, 237.330],
-  ["M9", 43.606, 225.330],
-  ["M9", 43.606, 231.330],
-  ["M9", 43.606, 237.330],
-  ["M9", 81.606, 75.330],
-  ["M9", 81.606, 81.330],
-  ["M9", 81.606, 87.330],
-  ["M9", 87.606, 75.330],
-  ["M9", 87.606, 81.330],
-  ["M9", 87.606, 87.330],
-  ["M9", 93.606, 75.330],
-  ["M9", 93.606, 81.330],
-  ["M9", 93.606, 87.330],
-  ["M9", 81.606, 175.330],
-  ["M9", 81.606, 181.330],
-  ["M9", 81.606, 187.330],
-  ["M9", 87.606, 175.330],
-  ["M9", 87.606, 181.330],
-  ["M9", 87.606, 187.330],
-  ["M9", 93.606, 175.330],
-  ["M9", 93.606, 181.330],
-  ["M9", 93.606, 187.330],
-  ["M9", 81.606, 275.330],
-  ["M9", 81.606, 281.330],
-  ["M9", 81.606, 287.330],
-  ["M9", 87.606, 275.330],
-  ["M9", 87.606, 281.330],
-  ["M9", 87.606, 287.330],
-  ["M9", 93.606, 275.330],
-  ["M9", 93.606, 281.330],
-  ["M9", 93.606, 287.330],
-  ["M9", 131.606, 25.330],
-  ["M9", 131.606, 31.330],
-  ["M9", 131.606, 37.330],
-  ["M9", 137.606, 25.330],
-  ["M9", 137.606, 31.330],
-  ["M9", 137.606, 37.330],
-  ["M9", 143.606, 25.330],
-  ["M9", 143.606, 31.330],
-  ["M9", 143.606, 37.330],
-  ["M9", 131.606, 125.330],
-  ["M9", 131.606, 131.330],
-  ["M9", 131.606, 137.330],
-  ["M9", 137.606, 125.330],
-  ["M9", 137.606, 131.330],
-  ["M9", 137.606, 137.330],
-  ["M9", 143.606, 125.330],
-  ["M9", 143.606, 131.330],
-  ["M9", 143.606, 137.330],
-  ["M9", 131.606, 225.330],
-  ["M9", 131.606, 231.330],
-  ["M9", 131.606, 237.330],
-  ["M9", 137.606, 225.330],
-  ["M9", 137.606, 231.330],
-  ["M9", 137.606, 237.330],
-  ["M9", 143.606, 225.330],
-  ["M9", 143.606, 231.330],
-  ["M9", 143.606, 237.330],
-  ["M9", 181.606, 75.330],
-  ["M9", 181.606, 81.330],
-  ["M9", 181.606, 87.330],
-  ["M9", 187.606, 75.330],
-  ["M9", 187.606, 81.330],
-  ["M9", 187.606, 87.330],
-  ["M9", 193.606, 75.330],
-  ["M9", 193.606, 81.330],
-  ["M9", 193.606, 87.330],
-  ["M9", 181.606, 175.330],
-  ["M9", 181.606, 181.330],
-  ["M9", 181.606, 187.330],
-  ["M9", 187.606, 175.330],
-  ["M9", 187.606, 181.330],
-  ["M9", 187.606, 187.330],
-  ["M9", 193.606, 175.330],
-  ["M9", 193.606, 181.330],
-  ["M9", 193.606, 187.330],
-  ["M9", 181.606, 275.330],
-  ["M9", 181.606, 281.330],
-  ["M9", 181.606, 287.330],
-  ["M9", 187.606, 275.330],
-  ["M9", 187.606, 281.330],
-  ["M9", 187.606, 287.330],
-  ["M9", 193.606, 275.330],
-  ["M9", 193.606, 281.330],
-  ["M9", 193.606, 287.330],
-  ["M9", 231.606, 25.330],
-  ["M9", 231.606, 31.330],
-  ["M9", 231.606, 37.330],
-  ["M9", 237.606, 25.330],
-  ["M9", 237.606, 31.330],
-  ["M9", 237.606, 37.330],
-  ["M9", 243.606, 25.330],
-  ["M9", 243.606, 31.330],
-  ["M9", 243.606, 37.330],
-  ["M9", 231.606, 125.330],
-  ["M9", 231.606, 131.330],
-  ["M9", 231.606, 137.330],
-  ["M9", 237.606, 125.330],
-  ["M9", 237.606, 131.330],
-  ["M9", 237.606, 137.330],
-  ["M9", 243.606, 125.330],
-  ["M9", 243.606, 131.330],
-  ["M9", 243.606, 137.330],
-  ["M9", 231.606, 225.330],
-  ["M9", 231.606, 231.330],
-  ["M9", 231.606, 237.330],
-  ["M9", 237.606, 225.330],
-  ["M9", 237.606, 231.330],
-  ["M9", 237.606, 237.330],
-  ["M9", 243.606, 225.330],
-  ["M9", 243.606, 231.330],
-  ["M9", 243.606, 237.330],
-  ["M9", 281.606, 75.330],
-  ["M9", 281.606, 81.330],
-  ["M9", 281.606, 87.330],
-  ["M9", 287.606, 75.330],
-  ["M9", 287.606, 81.330],
-  ["M9", 287.606, 87.330],
-  ["M9", 293.606, 75.330],
-  ["M9", 293.606, 81.330],
-  ["M9", 293.606, 87.330],
-  ["M9", 281.606, 175.330],
-  ["M9", 281.606, 181.330],
-  ["M9", 281.606, 187.330],
-  ["M9", 287.606, 175.330],
-  ["M9", 287.606, 181.330],
-  ["M9", 287.606, 187.330],
-  ["M9", 293.606, 175.330],
-  ["M9", 293.606, 181.330],
-  ["M9", 293.606, 187.330],
-  ["M9", 281.606, 275.330],
-  ["M9", 281.606, 281.330],
-  ["M9", 281.606, 287.330],
-  ["M9", 287.606, 275.330],
-  ["M9", 287.606, 281.330],
-  ["M9", 287.606, 287.330],
-  ["M9", 293.606, 275.330],
-  ["M9", 293.606, 281.330],
-  ["M9", 293.606, 287.330],
-  ["M9", 331.606, 25.330],
-  ["M9", 331.606, 31.330],
-  ["M9", 331.606, 37.330],
-  ["M9", 337.606, 25.330],
-  ["M9", 337.606, 31.330],
-  ["M9", 337.606, 37.330],
-  ["M9", 343.606, 25.330],
-  ["M9", 343.606, 31.330],
-  ["M9", 343.606, 37.330],
-  ["M9", 331.606, 125.330],
-  ["M9", 331.606, 131.330],
-  ["M9", 331.606, 137.330],
-  ["M9", 337.606, 125.330],
-  ["M9", 337.606, 131.330],
-  ["M9", 337.606, 137.330],
-  ["M9", 343.606, 125.330],
-  ["M9", 343.606, 131.330],
-  ["M9", 343.606, 137.330],
-  ["M9", 331.606, 225.330],
-  ["M9", 331.606, 231.330],
-  ["M9", 331.606, 237.330],
-  ["M9", 337.606, 225.330],
-  ["M9", 337.606, 231.330],
-  ["M9", 337.606, 237.330],
-  ["M9", 343.606, 225.330],
-  ["M9", 343.606, 231.330],
-  ["M9", 343.606, 237.330],
-  ["M9", 381.606, 75.330],
-  ["M9", 381.606, 81.330],
-  ["M9", 381.606, 87.330],
-  ["M9", 387.606, 75.330],
-  ["M9", 387.606, 81.330],
-  ["M9", 387.606, 87.330],
-  ["M9", 393.606, 75.330],
-  ["M9", 393.606, 81.330],
-  ["M9", 393.606, 87.330],
-  ["M9", 381.606, 175.330],
-  ["M9", 381.606, 181.330],
-  ["M9", 381.606, 187.330],
-  ["M9", 387.606, 175.330],
-  ["M9", 387.606, 181.330],
-  ["M9", 387.606, 187.330],
-  ["M9", 393.606, 175.330],
-  ["M9", 393.606, 181.330],
-  ["M9", 393.606, 187.330],
-  ["M9", 381.606, 275.330],
-  ["M9", 381.606, 281.330],
-  ["M9", 381.606, 287.330],
-  ["M9", 387.606, 275.330],
-  ["M9", 387.606, 281.330],
-  ["M9", 387.606, 287.330],
-  ["M9", 393.606, 275.330],
-  ["M9", 393.606, 281.330],
-  ["M9", 393.606, 287.330],
-  ["M9", 431.606, 25.330],
-  ["M9", 431.606, 31.330],
-  ["M9", 431.606, 37.330],
-  ["M9", 437.606, 25.330],
-  ["M9", 437.606, 31.330],
-  ["M9", 437.606, 37.330],
-  ["M9", 443.606, 25.330],
-  ["M9", 443.606, 31.330],
-  ["M9", 443.606, 37.330],
-  ["M9", 431.606, 125.330],
-  ["M9", 431.606, 131.330],
-  ["M9", 431.606, 137.330],
-  ["M9", 437.606, 125.330],
-  ["M9", 437.606, 131.330],
-  ["M9", 437.606, 137.330],
-  ["M9", 443.606, 125.330],
-  ["M9", 443.606, 131.330],
-  ["M9", 443.606, 137.330],
-  ["M9", 431.606, 225.330],
-  ["M9", 431.606, 231.330],
-  ["M9", 431.606, 237.330],
-  ["M9", 437.606, 225.330],
-  ["M9", 437.606, 231.330],
-  ["M9", 437.606, 237.330],
-  ["M9", 443.606, 225.330],
-  ["M9", 443.606, 231.330],
-  ["M9", 443.606, 237.330],
-  ["M9", 481.606, 75.330],
-  ["M9", 481.606, 81.330],
-  ["M9", 481.606, 87.330],
-  ["M9", 487.606, 75.330],
-  ["M9", 487.606, 81.330],
-  ["M9", 487.606, 87.330],
-  ["M9", 493.606, 75.330],
-  ["M9", 493.606, 81.330],
-  ["M9", 493.606, 87.330],
-  ["M9", 481.606, 175.330],
-  ["M9", 481.606, 181.330],
-  ["M9", 481.606, 187.330],
-  ["M9", 487.606, 175.330],
-  ["M9", 487.606, 181.330],
-  ["M9", 487.606, 187.330],
-  ["M9", 493.606, 175.330],
-  ["M9", 493.606, 181.330],
-  ["M9", 493.606, 187.330],
-  ["M9", 481.606, 275.330],
-  ["M9", 481.606, 281.330],
-  ["M9", 481.606, 287.330],
-  ["M9", 487.606, 275.330],
-  ["M9", 487.606, 281.330],
-  ["M9", 487.606, 287.330],
-  ["M9", 493.606, 275.330],
-  ["M9", 493.606, 281.330],
-  ["M9", 493.606, 287.330],
-  ["M9", 531.606, 25.330],
-  ["M9", 531.606, 31.330],
-  ["M9", 531.606, 37.330],
-  ["M9", 537.606, 25.330],
-  ["M9", 537.606, 31.330],
-  ["M9", 537.606, 37.330],
-  ["M9", 543.606, 25.330],
-  ["M9", 543.606, 31.330],
-  ["M9", 543.606, 37.330],
-  ["M9", 531.606, 125.330],
-  ["M9", 531.606, 131.330],
-  ["M9", 531.606, 137.330],
-  ["M9", 537.606, 125.330],
-  ["M9", 537.606, 131.330],
-  ["M9", 537.606, 137.330],
-  ["M9", 543.606, 125.330],
-  ["M9", 543.606, 131.330],
-  ["M9", 543.606, 137.330],
-  ["M9", 531.606, 225.330],
-  ["M9", 531.606, 231.330],
-  ["M9", 531.606, 237.330],
-  ["M9", 537.606, 225.330],
-  ["M9", 537.606, 231.330],
-  ["M9", 537.606, 237.330],
-  ["M9", 543.606, 225.330],
-  ["M9", 543.606, 231.330],
-  ["M9", 543.606, 237.330],
-  ["M9", 581.606, 75.330],
-  ["M9", 581.606, 81.330],
-  ["M9", 581.606, 87.330],
-  ["M9", 587.606, 75.330],
-  ["M9", 587.606, 81.330],
-  ["M9", 587.606, 87.330],
-  ["M9", 593.606, 75.330],
-  ["M9", 593.606, 81.330],
-  ["M9", 593.606, 87.330],
-  ["M9", 581.606, 175.330],
-  ["M9", 581.606, 181.330],
-  ["M9", 581.606, 187.330],
-  ["M9", 587.606, 175.330],
-  ["M9", 587.606, 181.330],
-  ["M9", 587.606, 187.330],
-  ["M9", 593.606, 175.330],
-  ["M9", 593.606, 181.330],
-  ["M9", 593.606, 187.330],
-  ["M9", 581.606, 275.330],
-  ["M9", 581.606, 281.330],
-  ["M9", 581.606, 287.330],
-  ["M9", 587.606, 275.330],
-  ["M9", 587.606, 281.330],
-  ["M9", 587.606, 287.330],
-  ["M9", 593.606, 275.330],
-  ["M9", 593.606, 281.330],
-  ["M9", 593.606, 287.330],
+  ["M9", 30.506, 29.555],
+  ["M9", 30.506, 129.555],
+  ["M9", 30.506, 229.555],
+  ["M9", 34.056, 29.555],
+  ["M9", 34.056, 129.555],
+  ["M9", 34.056, 229.555],
+  ["M9", 37.606, 29.555],
+  ["M9", 37.606, 129.555],
+  ["M9", 37.606, 229.555],
+  ["M9", 41.156, 29.555],
+  ["M9", 41.156, 129.555],
+  ["M9", 41.156, 229.555],
+  ["M9", 44.706, 29.555],
+  ["M9", 44.706, 129.555],
+  ["M9", 44.706, 229.555],
+  ["M9", 80.506, 79.555],
+  ["M9", 80.506, 179.555],
+  ["M9", 80.506, 279.555],
+  ["M9", 84.056, 79.555],
+  ["M9", 84.056, 179.555],
+  ["M9", 84.056, 279.555],
+  ["M9", 87.606, 79.555],
+  ["M9", 87.606, 179.555],
+  ["M9", 87.606, 279.555],
+  ["M9", 91.156, 79.555],
+  ["M9", 91.156, 179.555],
+  ["M9", 91.156, 279.555],
+  ["M9", 94.706, 79.555],
+  ["M9", 94.706, 179.555],
+  ["M9", 94.706, 279.555],
+  ["M9", 130.506, 29.555],
+  ["M9", 130.506, 129.555],
+  ["M9", 130.506, 229.555],
+  ["M9", 134.056, 29.555],
+  ["M9", 134.056, 129.555],
+  ["M9", 134.056, 229.555],
+  ["M9", 137.606, 29.555],
+  ["M9", 137.606, 129.555],
+  ["M9", 137.606, 229.555],
+  ["M9", 141.156, 29.555],
+  ["M9", 141.156, 129.555],
+  ["M9", 141.156, 229.555],
+  ["M9", 144.706, 29.555],
+  ["M9", 144.706, 129.555],
+  ["M9", 144.706, 229.555],
+  ["M9", 180.506, 79.555],
+  ["M9", 180.506, 179.555],
+  ["M9", 180.506, 279.555],
+  ["M9", 184.056, 79.555],
+  ["M9", 184.056, 179.555],
+  ["M9", 184.056, 279.555],
+  ["M9", 187.606, 79.555],
+  ["M9", 187.606, 179.555],
+  ["M9", 187.606, 279.555],
+  ["M9", 191.156, 79.555],
+  ["M9", 191.156, 179.555],
+  ["M9", 191.156, 279.555],
+  ["M9", 194.706, 79.555],
+  ["M9", 194.706, 179.555],
+  ["M9", 194.706, 279.555],
+  ["M9", 230.506, 29.555],
+  ["M9", 230.506, 129.555],
+  ["M9", 230.506, 229.555],
+  ["M9", 234.056, 29.555],
+  ["M9", 234.056, 129.555],
+  ["M9", 234.056, 229.555],
+  ["M9", 237.606, 29.555],
+  ["M9", 237.606, 129.555],
+  ["M9", 237.606, 229.555],
+  ["M9", 241.156, 29.555],
+  ["M9", 241.156, 129.555],
+  ["M9", 241.156, 229.555],
+  ["M9", 244.706, 29.555],
+  ["M9", 244.706, 129.555],
+  ["M9", 244.706, 229.555],
+  ["M9", 280.506, 79.555],
+  ["M9", 280.506, 179.555],
+  ["M9", 280.506, 279.555],
+  ["M9", 284.056, 79.555],
+  ["M9", 284.056, 179.555],
+  ["M9", 284.056, 279.555],
+  ["M9", 287.606, 79.555],
+  ["M9", 287.606, 179.555],
+  ["M9", 287.606, 279.555],
+  ["M9", 291.156, 79.555],
+  ["M9", 291.156, 179.555],
+  ["M9", 291.156, 279.555],
+  ["M9", 294.706, 79.555],
+  ["M9", 294.706, 179.555],
+  ["M9", 294.706, 279.555],
+  ["M9", 330.506, 29.555],
+  ["M9", 330.506, 129.555],
+  ["M9", 330.506, 229.555],
+  ["M9", 334.056, 29.555],
+  ["M9", 334.056, 129.555],
+  ["M9", 334.056, 229.555],
+  ["M9", 337.606, 29.555],
+  ["M9", 337.606, 129.555],
+  ["M9", 337.606, 229.555],
+  ["M9", 341.156, 29.555],
+  ["M9", 341.156, 129.555],
+  ["M9", 341.156, 229.555],
+  ["M9", 344.706, 29.555],
+  ["M9", 344.706, 129.555],
+  ["M9", 344.706, 229.555],
+  ["M9", 380.506, 79.555],
+  ["M9", 380.506, 179.555],
+  ["M9", 380.506, 279.555],
+  ["M9", 384.056, 79.555],
+  ["M9", 384.056, 179.555],
+  ["M9", 384.056, 279.555],
+  ["M9", 387.606, 79.555],
+  ["M9", 387.606, 179.555],
+  ["M9", 387.606, 279.555],
+  ["M9", 391.156, 79.555],
+  ["M9", 391.156, 179.555],
+  ["M9", 391.156, 279.555],
+  ["M9", 394.706, 79.555],
+  ["M9", 394.706, 179.555],
+  ["M9", 394.706, 279.555],
+  ["M9", 430.506, 29.555],
+  ["M9", 430.506, 129.555],
+  ["M9", 430.506, 229.555],
+  ["M9", 434.056, 29.555],
+  ["M9", 434.056, 129.555],
+  ["M9", 434.056, 229.555],
+  ["M9", 437.606, 29.555],
+  ["M9", 437.606, 129.555],
+  ["M9", 437.606, 229.555],
+  ["M9", 441.156, 29.555],
+  ["M9", 441.156, 129.555],
+  ["M9", 441.156, 229.555],
+  ["M9", 444.706, 29.555],
+  ["M9", 444.706, 129.555],
+  ["M9", 444.706, 229.555],
+  ["M9", 480.506, 79.555],
+  ["M9", 480.506, 179.555],
+  ["M9", 480.506, 279.555],
+  ["M9", 484.056, 79.555],
+  ["M9", 484.056, 179.555],
+  ["M9", 484.056, 279.555],
+  ["M9", 487.606, 79.555],
+  ["M9", 487.606, 179.555],
+  ["M9", 487.606, 279.555],
+  ["M9", 491.156, 79.555],
+  ["M9", 491.156, 179.555],
+  ["M9", 491.156, 279.555],
+  ["M9", 494.706, 79.555],
+  ["M9", 494.706, 179.555],
+  ["M9", 494.706, 279.555],
+  ["M9", 530.506, 29.555],
+  ["M9", 530.506, 129.555],
+  ["M9", 530.506, 229.555],
+  ["M9", 534.056, 29.555],
+  ["M9", 534.056, 129.555],
+  ["M9", 534.056, 229.555],
+  ["M9", 537.606, 29.555],
+  ["M9", 537.606, 129.555],
+  ["M9", 537.606, 229.555],
+  ["M9", 541.156, 29.555],
+  ["M9", 541.156, 129.555],
+  ["M9", 541.156, 229.555],
+  ["M9", 544.706, 29.555],
+  ["M9", 544.706, 129.555],
+  ["M9", 544.706, 229.555],
+  ["M9", 580.506, 79.555],
+  ["M9", 580.506, 179.555],
+  ["M9", 580.506, 279.555],
+  ["M9", 584.056, 79.555],
+  ["M9", 584.056, 179.555],
+  ["M9", 584.056, 279.555],
+  ["M9", 587.606, 79.555],
+  ["M9", 587.606, 179.555],
+  ["M9", 587.606, 279.555],
+  ["M9", 591.156, 79.555],
+  ["M9", 591.156, 179.555],
+  ["M9", 591.156, 279.555],
+  ["M9", 594.706, 79.555],
+  ["M9", 594.706, 179.555],
+  ["M9", 594.706, 279.555],
 ]
 sources.VSS = [
-  ["M9", 31.606, 75.330],
-  ["M9", 31.606, 81.330],
-  ["M9", 31.606, 87.330],
-  ["M9", 37.606, 75.330],
-  ["M9", 37.606, 81.330],
-  ["M9", 37.606, 87.330],
-  ["M9", 43.606, 75.330],
-  ["M9", 43.606, 81.330],
-  ["M9", 43.606, 87.330],
-  ["M9", 31.606, 175.330],
-  ["M9", 31.606, 181.330],
-  ["M9", 31.606, 187.330],
-  ["M9", 37.606, 175.330],
-  ["M9", 37.606, 181.330],
-  ["M9", 37.606, 187.330],
-  ["M9", 43.606, 175.330],
-  ["M9", 43.606, 181.330],
-  ["M9", 43.606, 187.330],
-  ["M9", 31.606, 275.330],
-  ["M9", 31.606, 281.330],
-  ["M9", 31.606, 287.330],
-  ["M9", 37.606, 275.330],
-  ["M9", 37.606, 281.330],
-  ["M9", 37.606, 287.330],
-  ["M9", 43.606, 275.330],
-  ["M9", 43.606, 281.330],
-  ["M9", 43.606, 287.330],
-  ["M9", 81.606, 25.330],
-  ["M9", 81.606, 31.330],
-  ["M9", 81.606, 37.330],
-  ["M9", 87.606, 25.330],
-  ["M9", 87.606, 31.330],
-  ["M9", 87.606, 37.330],
-  ["M9", 93.606, 25.330],
-  ["M9", 93.606, 31.330],
-  ["M9", 93.606, 37.330],
-  ["M9", 81.606, 125.330],
-  ["M9", 81.606, 131.330],
-  ["M9", 81.606, 137.330],
-  ["M9", 87.606, 125.330],
-  ["M9", 87.606, 131.330],
-  ["M9", 87.606, 137.330],
-  ["M9", 93.606, 125.330],
-  ["M9", 93.606, 131.330],
-  ["M9", 93.606, 137.330],
-  ["M9", 81.606, 225.330],
-  ["M9", 81.606, 231.330],
-  ["M9", 81.606, 237.330],
-  ["M9", 87.606, 225.330],
-  ["M9", 87.606, 231.330],
-  ["M9", 87.606, 237.330],
-  ["M9", 93.606, 225.330],
-  ["M9", 93.606, 231.330],
-  ["M9", 93.606, 237.330],
-  ["M9", 131.606, 75.330],
-  ["M9", 131.606, 81.330],
-  ["M9", 131.606, 87.330],
-  ["M9", 137.606, 75.330],
-  ["M9", 137.606, 81.330],
-  ["M9", 137.606, 87.330],
-  ["M9", 143.606, 75.330],
-  ["M9", 143.606, 81.330],
-  ["M9", 143.606, 87.330],
-  ["M9", 131.606, 175.330],
-  ["M9", 131.606, 181.330],
-  ["M9", 131.606, 187.330],
-  ["M9", 137.606, 175.330],
-  ["M9", 137.606, 181.330],
-  ["M9", 137.606, 187.330],
-  ["M9", 143.606, 175.330],
-  ["M9", 143.606, 181.330],
-  ["M9", 143.606, 187.330],
-  ["M9", 131.606, 275.330],
-  ["M9", 131.606, 281.330],
-  ["M9", 131.606, 287.330],
-  ["M9", 137.606, 275.330],
-  ["M9", 137.606, 281.330],
-  ["M9", 137.606, 287.330],
-  ["M9", 143.606, 275.330],
-  ["M9", 143.606, 281.330],
-  ["M9", 143.606, 287.330],
-  ["M9", 181.606, 25.330],
-  ["M9", 181.606, 31.330],
-  ["M9", 181.606, 37.330],
-  ["M9", 187.606, 25.330],
-  ["M9", 187.606, 31.330],
-  ["M9", 187.606, 37.330],
-  ["M9", 193.606, 25.330],
-  ["M9", 193.606, 31.330],
-  ["M9", 193.606, 37.330],
-  ["M9", 181.606, 125.330],
-  ["M9", 181.606, 131.330],
-  ["M9", 181.606, 137.330],
-  ["M9", 187.606, 125.330],
-  ["M9", 187.606, 131.330],
-  ["M9", 187.606, 137.330],
-  ["M9", 193.606, 125.330],
-  ["M9", 193.606, 131.330],
-  ["M9", 193.606, 137.330],
-  ["M9", 181.606, 225.330],
-  ["M9", 181.606, 231.330],
-  ["M9", 181.606, 237.330],
-  ["M9", 187.606, 225.330],
-  ["M9", 187.606, 231.330],
-  ["M9", 187.606, 237.330],
-  ["M9", 193.606, 225.330],
-  ["M9", 193.606, 231.330],
-  ["M9", 193.606, 237.330],
-  ["M9", 231.606, 75.330],
-  ["M9", 231.606, 81.330],
-  ["M9", 231.606, 87.330],
-  ["M9", 237.606, 75.330],
-  ["M9", 237.606, 81.330],
-  ["M9", 237.606, 87.330],
-  ["M9", 243.606, 75.330],
-  ["M9", 243.606, 81.330],
-  ["M9", 243.606, 87.330],
-  ["M9", 231.606, 175.330],
-  ["M9", 231.606, 181.330],
-  ["M9", 231.606, 187.330],
-  ["M9", 237.606, 175.330],
-  ["M9", 237.606, 181.330],
-  ["M9", 237.606, 187.330],
-  ["M9", 243.606, 175.330],
-  ["M9", 243.606, 181.330],
-  ["M9", 243.606, 187.330],
-  ["M9", 231.606, 275.330],
-  ["M9", 231.606, 281.330],
-  ["M9", 231.606, 287.330],
-  ["M9", 237.606, 275.330],
-  ["M9", 237.606, 281.330],
-  ["M9", 237.606, 287.330],
-  ["M9", 243.606, 275.330],
-  ["M9", 243.606, 281.330],
-  ["M9", 243.606, 287.330],
-  ["M9", 281.606, 25.330],
-  ["M9", 281.606, 31.330],
-  ["M9", 281.606, 37.330],
-  ["M9", 287.606, 25.330],
-  ["M9", 287.606, 31.330],
-  ["M9", 287.606, 37.330],
-  ["M9", 293.606, 25.330],
-  ["M9", 293.606, 31.330],
-  ["M9", 293.606, 37.330],
-  ["M9", 281.606, 125.330],
-  ["M9", 281.606, 131.330],
-  ["M9", 281.606, 137.330],
-  ["M9", 287.606, 125.330],
-  ["M9", 287.606, 131.330],
-  ["M9", 287.606, 137.330],
-  ["M9", 293.606, 125.330],
-  ["M9", 293.606, 131.330],
-  ["M9", 293.606, 137.330],
-  ["M9", 281.606, 225.330],
-  ["M9", 281.606, 231.330],
-  ["M9", 281.606, 237.330],
-  ["M9", 287.606, 225.330],
-  ["M9", 287.606, 231.330],
-  ["M9", 287.606, 237.330],
-  ["M9", 293.606, 225.330],
-  ["M9", 293.606, 231.330],
-  ["M9", 293.606, 237.330],
-  ["M9", 331.606, 75.330],
-  ["M9", 331.606, 81.330],
-  ["M9", 331.606, 87.330],
-  ["M9", 337.606, 75.330],
-  ["M9", 337.606, 81.330],
-  ["M9", 337.606, 87.330],
-  ["M9", 343.606, 75.330],
-  ["M9", 343.606, 81.330],
-  ["M9", 343.606, 87.330],
-  ["M9", 331.606, 175.330],
-  ["M9", 331.606, 181.330],
-  ["M9", 331.606, 187.330],
-  ["M9", 337.606, 175.330],
-  ["M9", 337.606, 181.330],
-  ["M9", 337.606, 187.330],
-  ["M9", 343.606, 175.330],
-  ["M9", 343.606, 181.330],
-  ["M9", 343.606, 187.330],
-  ["M9", 331.606, 275.330],
-  ["M9", 331.606, 281.330],
-  ["M9", 331.606, 287.330],
-  ["M9", 337.606, 275.330],
-  ["M9", 337.606, 281.330],
-  ["M9", 337.606, 287.330],
-  ["M9", 343.606, 275.330],
-  ["M9", 343.606, 281.330],
-  ["M9", 343.606, 287.330],
-  ["M9", 381.606, 25.330],
-  ["M9", 381.606, 31.330],
-  ["M9", 381.606, 37.330],
-  ["M9", 387.606, 25.330],
-  ["M9", 387.606, 31.330],
-  ["M9", 387.606, 37.330],
-  ["M9", 393.606, 25.330],
-  ["M9", 393.606, 31.330],
-  ["M9", 393.606, 37.330],
-  ["M9", 381.606, 125.330],
-  ["M9", 381.606, 131.330],
-  ["M9", 381.606, 137.330],
-  ["M9", 387.606, 125.330],
-  ["M9", 387.606, 131.330],
-  ["M9", 387.606, 137.330],
-  ["M9", 393.606, 125.330],
-  ["M9", 393.606, 131.330],
-  ["M9", 393.606, 137.330],
-  ["M9", 381.606, 225.330],
-  ["M9", 381.606, 231.330],
-  ["M9", 381.606, 237.330],
-  ["M9", 387.606, 225.330],
-  ["M9", 387.606, 231.330],
-  ["M9", 387.606, 237.330],
-  ["M9", 393.606, 225.330],
-  ["M9", 393.606, 231.330],
-  ["M9", 393.606, 237.330],
-  ["M9", 431.606, 75.330],
-  ["M9", 431.606, 81.330],
-  ["M9", 431.606, 87.330],
-  ["M9", 437.606, 75.330],
-  ["M9", 437.606, 81.330],
-  ["M9", 437.606, 87.330],
-  ["M9", 443.606, 75.330],
-  ["M9", 443.606, 81.330],
-  ["M9", 443.606, 87.330],
-  ["M9", 431.606, 175.330],
-  ["M9", 431.606, 181.330],
-  ["M9", 431.606, 187.330],
-  ["M9", 437.606, 175.330],
-  ["M9", 437.606, 181.330],
-  ["M9", 437.606, 187.330],
-  ["M9", 443.606, 175.330],
-  ["M9", 443.606, 181.330],
-  ["M9", 443.606, 187.330],
-  ["M9", 431.606, 275.330],
-  ["M9", 431.606, 281.330],
-  ["M9", 431.606, 287.330],
-  ["M9", 437.606, 275.330],
-  ["M9", 437.606, 281.330],
-  ["M9", 437.606, 287.330],
-  ["M9", 443.606, 275.330],
-  ["M9", 443.606, 281.330],
-  ["M9", 443.606, 287.330],
-  ["M9", 481.606, 25.330],
-  ["M9", 481.606, 31.330],
-  ["M9", 481.606, 37.330],
-  ["M9", 487.606, 25.330],
-  ["M9", 487.606, 31.330],
-  ["M9", 487.606, 37.330],
-  ["M9", 493.606, 25.330],
-  ["M9", 493.606, 31.330],
-  ["M9", 493.606, 37.330],
-  ["M9", 481.606, 125.330],
-  ["M9", 481.606, 131.330],
-  ["M9", 481.606, 137.330],
-  ["M9", 487.606, 125.330],
-  ["M9", 487.606, 131.330],
-  ["M9", 487.606, 137.330],
-  ["M9", 493.606, 125.330],
-  ["M9", 493.606, 131.330],
-  ["M9", 493.606, 137.330],
-  ["M9", 481.606, 225.330],
-  ["M9", 481.606, 231.330],
-  ["M9", 481.606, 237.330],
-  ["M9", 487.606, 225.330],
-  ["M9", 487.606, 231.330],
-  ["M9", 487.606, 237.330],
-  ["M9", 493.606, 225.330],
-  ["M9", 493.606, 231.330],
-  ["M9", 493.606, 237.330],
-  ["M9", 531.606, 75.330],
-  ["M9", 531.606, 81.330],
-  ["M9", 531.606, 87.330],
-  ["M9", 537.606, 75.330],
-  ["M9", 537.606, 81.330],
-  ["M9", 537.606, 87.330],
-  ["M9", 543.606, 75.330],
-  ["M9", 543.606, 81.330],
-  ["M9", 543.606, 87.330],
-  ["M9", 531.606, 175.330],
-  ["M9", 531.606, 181.330],
-  ["M9", 531.606, 187.330],
-  ["M9", 537.606, 175.330],
-  ["M9", 537.606, 181.330],
-  ["M9", 537.606, 187.330],
-  ["M9", 543.606, 175.330],
-  ["M9", 543.606, 181.330],
-  ["M9", 543.606, 187.330],
-  ["M9", 531.606, 275.330],
-  ["M9", 531.606, 281.330],
-  ["M9", 531.606, 287.330],
-  ["M9", 537.606, 275.330],
-  ["M9", 537.606, 281.330],
-  ["M9", 537.606, 287.330],
-  ["M9", 543.606, 275.330],
-  ["M9", 543.606, 281.330],
-  ["M9", 543.606, 287.330],
-  ["M9", 581.606, 25.330],
-  ["M9", 581.606, 31.330],
-  ["M9", 581.606, 37.330],
-  ["M9", 587.606, 25.330],
-  ["M9", 587.606, 31.330],
-  ["M9", 587.606, 37.330],
-  ["M9", 593.606, 25.330],
-  ["M9", 593.606, 31.330],
-  ["M9", 593.606, 37.330],
-  ["M9", 581.606, 125.330],
-  ["M9", 581.606, 131.330],
-  ["M9", 581.606, 137.330],
-  ["M9", 587.606, 125.330],
-  ["M9", 587.606, 131.330],
-  ["M9", 587.606, 137.330],
-  ["M9", 593.606, 125.330],
-  ["M9", 593.606, 131.330],
-  ["M9", 593.606, 137.330],
-  ["M9", 581.606, 225.330],
-  ["M9", 581.606, 231.330],
-  ["M9", 581.606, 237.330],
-  ["M9", 587.606, 225.330],
-  ["M9", 587.606, 231.330],
-  ["M9", 587.606, 237.330],
-  ["M9", 593.606, 225.330],
-  ["M9", 593.606, 231.330],
-  ["M9", 593.606, 237.330],
+  ["M9", 30.506, 79.555],
+  ["M9", 30.506, 179.555],
+  ["M9", 30.506, 279.555],
+  ["M9", 34.056, 79.555],
+  ["M9", 34.056, 179.555],
+  ["M9", 34.056, 279.555],
+  ["M9", 37.606, 79.555],
+  ["M9", 37.606, 179.555],
+  ["M9", 37.606, 279.555],
+  ["M9", 41.156, 79.555],
+  ["M9", 41.156, 179.555],
+  ["M9", 41.156, 279.555],
+  ["M9", 44.706, 79.555],
+  ["M9", 44.706, 179.555],
+  ["M9", 44.706, 279.555],
+  ["M9", 80.506, 29.555],
+  ["M9", 80.506, 129.555],
+  ["M9", 80.506, 229.555],
+  ["M9", 84.056, 29.555],
+  ["M9", 84.056, 129.555],
+  ["M9", 84.056, 229.555],
+  ["M9", 87.606, 29.555],
+  ["M9", 87.606, 129.555],
+  ["M9", 87.606, 229.555],
+  ["M9", 91.156, 29.555],
+  ["M9", 91.156, 129.555],
+  ["M9", 91.156, 229.555],
+  ["M9", 94.706, 29.555],
+  ["M9", 94.706, 129.555],
+  ["M9", 94.706, 229.555],
+  ["M9", 130.506, 79.555],
+  ["M9", 130.506, 179.555],
+  ["M9", 130.506, 279.555],
+  ["M9", 134.056, 79.555],
+  ["M9", 134.056, 179.555],
+  ["M9", 134.056, 279.555],
+  ["M9", 137.606, 79.555],
+  ["M9", 137.606, 179.555],
+  ["M9", 137.606, 279.555],
+  ["M9", 141.156, 79.555],
+  ["M9", 141.156, 179.555],
+  ["M9", 141.156, 279.555],
+  ["M9", 144.706, 79.555],
+  ["M9", 144.706, 179.555],
+  ["M9", 144.706, 279.555],
+  ["M9", 180.506, 29.555],
+  ["M9", 180.506, 129.555],
+  ["M9", 180.506, 229.555],
+  ["M9", 184.056, 29.555],
+  ["M9", 184.056, 129.555],
+  ["M9", 184.056, 229.555],
+  ["M9", 187.606, 29.555],
+  ["M9", 187.606, 129.555],
+  ["M9", 187.606, 229.555],
+  ["M9", 191.156, 29.555],
+  ["M9", 191.156, 129.555],
+  ["M9", 191.156, 229.555],
+  ["M9", 194.706, 29.555],
+  ["M9", 194.706, 129.555],
+  ["M9", 194.706, 229.555],
+  ["M9", 230.506, 79.555],
+  ["M9", 230.506, 179.555],
+  ["M9", 230.506, 279.555],
+  ["M9", 234.056, 79.555],
+  ["M9", 234.056, 179.555],
+  ["M9", 234.056, 279.555],
+  ["M9", 237.606, 79.555],
+  ["M9", 237.606, 179.555],
+  ["M9", 237.606, 279.555],
+  ["M9", 241.156, 79.555],
+  ["M9", 241.156, 179.555],
+  ["M9", 241.156, 279.555],
+  ["M9", 244.706, 79.555],
+  ["M9", 244.706, 179.555],
+  ["M9", 244.706, 279.555],
+  ["M9", 280.506, 29.555],
+  ["M9", 280.506, 129.555],
+  ["M9", 280.506, 229.555],
+  ["M9", 284.056, 29.555],
+  ["M9", 284.056, 129.555],
+  ["M9", 284.056, 229.555],
+  ["M9", 287.606, 29.555],
+  ["M9", 287.606, 129.555],
+  ["M9", 287.606, 229.555],
+  ["M9", 291.156, 29.555],
+  ["M9", 291.156, 129.555],
+  ["M9", 291.156, 229.555],
+  ["M9", 294.706, 29.555],
+  ["M9", 294.706, 129.555],
+  ["M9", 294.706, 229.555],
+  ["M9", 330.506, 79.555],
+  ["M9", 330.506, 179.555],
+  ["M9", 330.506, 279.555],
+  ["M9", 334.056, 79.555],
+  ["M9", 334.056, 179.555],
+  ["M9", 334.056, 279.555],
+  ["M9", 337.606, 79.555],
+  ["M9", 337.606, 179.555],
+  ["M9", 337.606, 279.555],
+  ["M9", 341.156, 79.555],
+  ["M9", 341.156, 179.555],
+  ["M9", 341.156, 279.555],
+  ["M9", 344.706, 79.555],
+  ["M9", 344.706, 179.555],
+  ["M9", 344.706, 279.555],
+  ["M9", 380.506, 29.555],
+  ["M9", 380.506, 129.555],
+  ["M9", 380.506, 229.555],
+  ["M9", 384.056, 29.555],
+  ["M9", 384.056, 129.555],
+  ["M9", 384.056, 229.555],
+  ["M9", 387.606, 29.555],
+  ["M9", 387.606, 129.555],
+  ["M9", 387.606, 229.555],
+  ["M9", 391.156, 29.555],
+  ["M9", 391.156, 129.555],
+  ["M9", 391.156, 229.555],
+  ["M9", 394.706, 29.555],
+  ["M9", 394.706, 129.555],
+  ["M9", 394.706, 229.555],
+  ["M9", 430.506, 79.555],
+  ["M9", 430.506, 179.555],
+  ["M9", 430.506, 279.555],
+  ["M9", 434.056, 79.555],
+  ["M9", 434.056, 179.555],
+  ["M9", 434.056, 279.555],
+  ["M9", 437.606, 79.555],
+  ["M9", 437.606, 179.555],
+  ["M9", 437.606, 279.555],
+  ["M9", 441.156, 79.555],
+  ["M9", 441.156, 179.555],
+  ["M9", 441.156, 279.555],
+  ["M9", 444.706, 79.555],
+  ["M9", 444.706, 179.555],
+  ["M9", 444.706, 279.555],
+  ["M9", 480.506, 29.555],
+  ["M9", 480.506, 129.555],
+  ["M9", 480.506, 229.555],
+  ["M9", 484.056, 29.555],
+  ["M9", 484.056, 129.555],
+  ["M9", 484.056, 229.555],
+  ["M9", 487.606, 29.555],
+  ["M9", 487.606, 129.555],
+  ["M9", 487.606, 229.555],
+  ["M9", 491.156, 29.555],
+  ["M9", 491.156, 129.555],
+  ["M9", 491.156, 229.555],
+  ["M9", 494.706, 29.555],
+  ["M9", 494.706, 129.555],
+  ["M9", 494.706, 229.555],
+  ["M9", 530.506, 79.555],
+  ["M9", 530.506, 179.555],
+  ["M9", 530.506, 279.555],
+  ["M9", 534.056, 79.555],
+  ["M9", 534.056, 179.555],
+  ["M9", 534.056, 279.555],
+  ["M9", 537.606, 79.555],
+  ["M9", 537.606, 179.555],
+  ["M9", 537.606, 279.555],
+  ["M9", 541.156, 79.555],
+  ["M9", 541.156, 179.555],
+  ["M9", 541.156, 279.555],
+  ["M9", 544.706, 79.555],
+  ["M9", 544.706, 179.555],
+  ["M9", 544.706, 279.555],
+  ["M9", 580.506, 29.555],
+  ["M9", 580.506, 129.555],
+  ["M9", 580.506, 229.555],
+  ["M9", 584.056, 29.555],
+  ["M9", 584.056, 129.555],
+  ["M9", 584.056, 229.555],
+  ["M9", 587.606, 29.555],
+  ["M9", 587.606, 129.555],
+  ["M9", 587.606, 229.555],
+  ["M9", 591.156, 29.555],
+  ["M9", 591.156, 129.555],
+  ["M9", 591.156, 229.555],
+  ["M9", 594.706, 29.555],
+  ["M9", 594.706, 129.555],
+  ["M9", 594.706, 229.555],
 ]

@@ -1,11 +1,18 @@
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set m9 [[ord::get_db_tech] findLayer M9]
 
-# Bump pads on M9, each joined by a short bridge to the strap of its own
-# net and 1.5 um clear of the other. They are the top's supply sources.
+# Each pad is five north-south bars crossed by five east-west bars; the
+# crossing bars run on over the three straps of the pad's own net. The
+# bump contacts the pad's five north-south bars, which are the top's supply
+# sources.
+proc box_um {wire left bottom right top} {
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  odb::dbSBox_create $wire [$tech findLayer M9] [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}] STRIPE
+}
 set half [expr {$top_bumps::pad / 2}]
-set gap [expr {$top_bumps::pitch / 4 - $top_bumps::m9_width / 2 - $half}]
+set step [expr {($top_bumps::pad - $top_bumps::bar) / 4}]
+set reach [expr {$top_bumps::group_offset + $top_bumps::strap_pitch + $top_bumps::bar / 2}]
 foreach net {VDD VSS} {
   set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
   for {set i 0} {$i < $top_bumps::columns} {incr i} {
@@ -16,13 +23,17 @@ foreach net {VDD VSS} {
       set x [expr {$top_bumps::x0 + $i * $top_bumps::pitch}]
       set y [expr {$top_bumps::y0 + $j * $top_bumps::pitch}]
       if {$net eq "VDD"} {
-        set bridge [list [expr {$x - $half - $gap}] [expr {$x - $half}]]
+        set west [expr {$x - $reach}]
+        set east [expr {$x + $half}]
       } else {
-        set bridge [list [expr {$x + $half}] [expr {$x + $half + $gap}]]
+        set west [expr {$x - $half}]
+        set east [expr {$x + $reach}]
       }
-      foreach {left right} [concat [expr {$x - $half}] [expr {$x + $half}] $bridge] {
-        odb::dbSBox_create $wire $m9 [expr {round($left * $dbu)}] [expr {round(($y - $half) * $dbu)}] \
-          [expr {round($right * $dbu)}] [expr {round(($y + $half) * $dbu)}] STRIPE
+      for {set k 0} {$k < 5} {incr k} {
+        set left [expr {$x - $half + $k * $step}]
+        box_um $wire $left [expr {$y - $half}] [expr {$left + $top_bumps::bar}] [expr {$y + $half}]
+        set bottom [expr {$y - $half + $k * $step}]
+        box_um $wire $west $bottom $east [expr {$bottom + $top_bumps::bar}]
       }
     }
   }

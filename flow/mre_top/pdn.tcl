@@ -16,19 +16,24 @@ set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 
 # Bumps: a 50 um array centred on the die, VDD and VSS alternating in both
-# directions. Columns keep their M9 straps inside the die, rows keep the
-# 16 um pads 2 um inside it. The pads are drawn after the grid.
+# directions, each on a 16 um pad. Beside every column run three M9 straps
+# of each net, VDD to the west and VSS to the east, and each pad is bridged
+# to its own net's three. No M9 shape may be wider than 2 um, so straps,
+# pads and bridges are built from 1.8 um bars. The pads are drawn after the
+# grid.
 namespace eval top_bumps {
   variable pitch 50.0
   variable pad 16.0
-  variable m9_width 6.0
+  variable bar 1.8
+  variable strap_pitch 3.0
+  variable group_offset 13.5
   variable columns
   variable rows
   variable x0
   variable y0
 }
-set top_bumps::columns [expr {int(floor(($die_width - 2 * ($top_bumps::pitch / 4 + $top_bumps::m9_width / 2 + 1.0)) \
-                                          / $top_bumps::pitch)) + 1}]
+set group_reach [expr {$top_bumps::group_offset + $top_bumps::strap_pitch + $top_bumps::bar / 2}]
+set top_bumps::columns [expr {int(floor(($die_width - 2 * ($group_reach + 1.0)) / $top_bumps::pitch)) + 1}]
 set top_bumps::rows [expr {int(floor(($die_height - 2 * ($top_bumps::pad / 2 + 2.0)) / $top_bumps::pitch)) + 1}]
 set top_bumps::x0 [expr {($die_width - ($top_bumps::columns - 1) * $top_bumps::pitch) / 2}]
 set top_bumps::y0 [expr {($die_height - ($top_bumps::rows - 1) * $top_bumps::pitch) / 2}]
@@ -46,10 +51,9 @@ add_pdn_stripe -grid core -layer M6 -width $grid::m6_width -spacing $grid::m6_sp
 # M7 over the whole core, each net every 10.8 um. Slice origins lie on
 # multiples of 10.8 um, so the M7 landings on a slice's M6 pins fall at
 # the same slice coordinates in all four placements.
-set m7_width 0.544
-set m7_pitch 10.8
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
-  -pitch $m7_pitch -offset [grid::offset 2.7 $m7_pitch $core_x]
+add_pdn_stripe -grid core -layer M7 -width $grid::m7_width \
+  -spacing [expr {$grid::m7_vdd_offset - $grid::m7_vss_offset - $grid::m7_width}] -pitch $grid::m7_pitch \
+  -offset [grid::offset $grid::m7_vss_offset $grid::m7_pitch $core_x] -starts_with GROUND
 
 # M8 east-west, four 2 um straps of each net in every 50 um
 set m8_width 2.0
@@ -57,12 +61,13 @@ set m8_pitch 12.5
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -pitch $m8_pitch -offset [grid::offset [expr {$m8_pitch / 4}] $m8_pitch $core_y]
 
-# M9 north-south every 25 um, alternating, 12.5 um beside the bump
-# columns: VDD west of every column, VSS east of it
-add_pdn_stripe -grid core -layer M9 -width $top_bumps::m9_width \
-  -spacing [expr {$top_bumps::pitch / 2 - $top_bumps::m9_width}] -pitch $top_bumps::pitch \
-  -offset [grid::offset [expr {$top_bumps::x0 - $top_bumps::pitch / 4}] $top_bumps::pitch $core_x] \
-  -starts_with POWER
+# M9 north-south, three straps of each net beside every bump column
+foreach shift [list [expr {-$top_bumps::strap_pitch}] 0 $top_bumps::strap_pitch] {
+  add_pdn_stripe -grid core -layer M9 -width $top_bumps::bar \
+    -spacing [expr {$top_bumps::pitch - 2 * $top_bumps::group_offset - $top_bumps::bar}] -pitch $top_bumps::pitch \
+    -offset [grid::offset [expr {$top_bumps::x0 + $top_bumps::group_offset + $shift}] $top_bumps::pitch $core_x] \
+    -starts_with GROUND
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
