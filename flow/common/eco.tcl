@@ -37,7 +37,10 @@ set block [ord::get_db_block]
 set missed [misses $hold_margin]
 utl::info FLW 951 "$missed timing ends miss on the routed database"
 
-if {$missed} {
+# A round's new wires move a few ends again, so up to three rounds are run.
+set round 0
+while {$missed && $round < 3} {
+  incr round
   # what stands before the repair
   set before {}
   foreach inst [$block getInsts] {
@@ -95,13 +98,18 @@ if {$missed} {
     }
   }
   utl::info FLW 952 "[dict size $changed] cells new or changed, $rerouted nets routed anew"
+  if {![dict size $changed]} {
+    global_route -end_incremental
+    break
+  }
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
   global_connect
 
   time_routed
   write_summary 5_2_eco
-  utl::info FLW 953 "[misses $hold_margin] timing ends miss after the repair"
+  set missed [misses $hold_margin]
+  utl::info FLW 953 "$missed timing ends miss after repair round $round"
 }
 
 # filler cells and the routed database for the final stage
