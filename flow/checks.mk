@@ -25,6 +25,7 @@ SLICE_PEAK_MW := 47.857
 KIT_SRAM_MW := 0.1
 
 ir-maps: mre_slice-ir mre_top-ir
+	python3 scripts/ir_combined.py --top $(BUILD)/ir/mre_top/summary.txt --slice $(BUILD)/ir/mre_slice/summary.txt
 
 # The 3% at 1.25 times peak power is shared out as 0.5% inside a slice and
 # 2.5% at the top (Kittiwake-MRE Specification, Drop budget).
@@ -32,7 +33,8 @@ SLICE_IR_LIMIT_PCT := 0.5
 TOP_IR_LIMIT_PCT := 2.5
 
 # A source square is as wide as an M7 strap where it lands on a slice, and
-# at the top a third of a 16 um bump pad, which is fed at 3 x 3 points.
+# at the top as wide as a pad bar, one on each of a pad's five north-south
+# bars. Sign-off feeds the whole bar, so the map reads a little more.
 
 # slice, fed only where the top's M7 straps land on its M6 pins
 mre_slice-ir: $(slice_final).def $(BUILD)/mre_top/placed.def
@@ -54,7 +56,7 @@ mre_top-ir: $(top_final).def $(BUILD)/mre_slice/views/mre_slice.lef
 	  --libs $(TYPICAL_CELL_LIBS) $(filter-out $(BUILD)/%,$(mre_top_MACRO_LIBS)) \
 	  $(BUILD)/mre_slice/views/mre_slice_typical.lib --sdc constraints/mre_top.func.sdc \
 	  --rc $(PLATFORM_DIR)/setRC.tcl \
-	  --sources $(BUILD)/ir/mre_top_sources.toml --source-size 5.333 \
+	  --sources $(BUILD)/ir/mre_top_sources.toml --source-size 1.8 \
 	  --added-mw fakeram_256x64=$(KIT_SRAM_MW) fakeram7_64x256=$(KIT_SRAM_MW) mre_slice=$(SLICE_PEAK_MW) \
 	  --limit-pct $(TOP_IR_LIMIT_PCT) --out $(BUILD)/ir/mre_top --pnr $(PNR) --threads $(CHECK_THREADS)
 
