@@ -38,7 +38,15 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set link_inputs [get_ports {hdr*_valid hdr*_data[*] hdr*_meta[*] cp*_ready}]
 set link_outputs [get_ports {hdr*_ready cp*_valid cp*_hdr[*] cp*_desc[*]}]
-set_input_delay {*}$core_outside -max 275 $link_inputs
+
+# In the flow only, the link inputs take 60 ps more. Read flat, an input
+# link loses about that much against the top's reading with the slice's
+# model: the mean arrival that the budget counts from includes the slices'
+# registers, and the slices' own clock and data paths take the derates.
+# Without the margin, hold repair padded slice 0's inputs into a flat
+# setup miss.
+set link_setup_margin [expr {$mode eq "flow" ? 60 : 0}]
+set_input_delay {*}$core_outside -max [expr {275 + $link_setup_margin}] $link_inputs
 set_input_delay {*}$core_outside -min 0 $link_inputs
 set_output_delay {*}$core_outside -max 275 $link_outputs
 set_output_delay {*}$core_outside -min 0 $link_outputs
