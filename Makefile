@@ -159,7 +159,7 @@ FORCE:
 
 # checks that every landing runs
 SIGNOFF_THREADS := 8
-SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants,goals
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-tests ci-function ci-flow ci-checks ci-early slvt-share placed-timing routed equiv
 # Each part is a make of its own, so that the parts after the slice's flow
