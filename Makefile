@@ -244,7 +244,7 @@ mre_top-scan-shift: $(BUILD)/mre_top/final/mre_top.def $(BUILD)/mre_slice/final/
 .PHONY: signoff targets
 signoff:
 	$(MAKE) mre_slice-views
-	$(MAKE) mre_top-views mre_top-image
+	$(MAKE) mre_top-views mre_top-image mre_slice-image
 	signoff run signoff/mre_slice.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/mre_slice
 	signoff run signoff/mre_top.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/mre_top
 	$(MAKE) targets

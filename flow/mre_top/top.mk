@@ -79,15 +79,8 @@ doc/images/mre_slice_placed.png: $(mre_top_SLICE_DEF) flow/mre_top/image.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/mre_top/image.tcl
 	convert $@ -resize '800x>' -colors 32 $@
 
-# pictures of the routed top, with the slices as their abstracts, and of
-# the routed slice
-mre_top-image: doc/images/mre_top_routed.png doc/images/mre_slice_routed.png
-
-doc/images/mre_slice_routed.png: $(BUILD)/mre_slice/final/mre_slice.def flow/mre_top/image.tcl
-	@mkdir -p $(@D)
-	IMAGE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(mre_slice_MACRO_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$@ \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/mre_top/image.tcl
-	convert $@ -resize '400x>' -colors 32 $@
+# picture of the routed top, with the slices as their abstracts
+mre_top-image: doc/images/mre_top_routed.png
 
 doc/images/mre_top_routed.png: $(BUILD)/mre_top/final/mre_top.def flow/mre_top/image.tcl
 	@mkdir -p $(@D)
