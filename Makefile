@@ -1,6 +1,7 @@
 include tools/tools.mk
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 BUILD := build
 LEVELS := mre_slice mre_top
 
