@@ -314,17 +314,17 @@ Cells and area
      - Macros
      - Outline
    * - ``mre_slice`` at 20 contexts
-     - 35,620 synthesized (12,852 registers), 49,693 in the final netlist and 3,997 taps
+     - 35,620 synthesized (12,852 registers), 49,457 in the final netlist and 3,997 taps
      - 8, 11,540 um2
-     - 150.012 x 212.22 um (770 rows), 65.7% utilized
+     - 150.012 x 212.22 um (770 rows), 65.6% utilized
    * - ``mre_top``
-     - 22,110 synthesized (4,889 registers), 39,966 routed (7,340 port buffers) and 9,415 taps
+     - 21,911 synthesized (4,889 registers), 39,572 in the final netlist and 9,415 taps
      - 8, 9,030 um2, and the four slices
      - 625.212 x 312.66 um, 72.9% utilized
 
-The figures are from Slice, second routed layout, and Top, first routed layout, and utilization counts cells, taps and macros over the core.
-That record counts 50,202 slice cells at its ECO stage, while the slice's final netlist holds 49,693 cells without taps, fillers and decaps, and the totals use the netlist figure.
-The routed design is therefore 4 x 49,693 + 39,966 = 238,738 cells in the final netlists, below the plan's 280,000 even at the largest allowed ``CONTEXTS``.
+The figures are from Slice, third routed layout, and Top, second routed layout (Closure, first round), and utilization counts cells, taps and macros over the core.
+Cell counts are those of the final netlists, without taps, fillers and decaps.
+The routed design is therefore 4 x 49,457 + 39,572 = 237,400 cells, below the plan's 280,000 even at the largest allowed ``CONTEXTS``.
 Both levels stay well under the 110,000 cells that one sign-off run can take on this machine.
 
 Floorplan
@@ -338,7 +338,7 @@ The slice is 150.012 um wide, the width that its 1,796 south pins need (see Sout
 Its first floorplan, at 62% utilization counted with the macros and 16 contexts, was 197.1 um high (Slice, first synthesis and placement).
 At 20 contexts the first global route overflowed over the header-buffer macros, which the 512 bits of header-buffer data must cross on M6 alone.
 The header buffers were therefore moved north, and the outline was made 56 rows taller.
-The routed slice is 150.012 x 212.22 um and 65.7% utilized (Slice, second routed layout).
+The routed slice is 150.012 x 212.22 um and 65.6% utilized (Slice, third routed layout).
 
 The four slices stand in one row along the south edge in the R0 orientation only, since mirroring would reverse their pin order.
 Slice origins lie on multiples of 10.8 um, the strap step of the grid, which is also a multiple of the site width and of the south pin layers' tracks.
@@ -369,7 +369,7 @@ A band of 55 um offers only about 1,150 such tracks across the bank row, too few
 Each micron of band above the banks adds M2, M4 and M6 tracks at pitches of 36, 48 and 64 nm, about 64 tracks.
 The 20 um added above the bank row in a 75 um band gives about 1,280 more tracks, so even with half of them taken by the top's own logic the band offers about 1,800 tracks for the 1,400 wires.
 The band as built is 95.04 um high, yet the global route of the top's first placement still overflowed by 23 tracks at the bank row (Top, first placement).
-The routed top has no router violation (Top, first routed layout).
+The routed top has no router violation (Top, second routed layout).
 
 Inside the slice
 ----------------
@@ -477,27 +477,27 @@ The SRAM macros, whose views are typical only, take a derate of 10%, twice that 
      - Slack
      - Run
    * - ``mre_slice``, routed, setup at SS, with the layout's port margins
-     - +3.7 ps
-     - Slice, second routed layout
+     - +4.9 ps
+     - Slice, third routed layout (Closure, first round)
    * - ``mre_slice``, routed, hold at FF
-     - +8.1 ps
-     - Slice, second routed layout
-   * - ``mre_top``, routed, setup at SS, slices by their timing models
-     - +29.5 ps
-     - Top, first routed layout
-   * - ``mre_top``, routed, hold at FF
-     - +6.8 ps
-     - Top, first routed layout
+     - +8.2 ps
+     - Slice, third routed layout (Closure, first round)
+   * - ``mre_top``, sign-off, setup at SS, slices by their timing models
+     - +34.4 ps
+     - Top, second routed layout (Closure, first round)
+   * - ``mre_top``, sign-off, hold at FF
+     - +5.5 ps
+     - Top, second routed layout (Closure, first round)
    * - both levels flat, setup at SS, ``func``
-     - -23.7 ps
-     - Top, first routed layout (``make flat-timing``)
+     - +12.7 ps
+     - Closure, first round (``make flat-timing``)
    * - both levels flat, hold at FF
-     - +6.8 ps
-     - Top, first routed layout (``make flat-timing``)
+     - +5.6 ps
+     - Closure, first round (``make flat-timing``)
 
 Every path to or from an SRAM macro is timed with the kit's typical-only views or the generated two-port view, so these slacks are estimates.
-The ``shift`` mode is met at both levels, with more than 5 ns of setup slack.
-Read flat, 151 header feed-through ends into slice 0 miss setup by up to 23.7 ps, which the top's own timing by the slice's model does not show.
+The ``shift`` mode is met at both levels. Its worst setup path is the 690 ps bound between the clocks (+356.8 ps at the top, Closure, first round), and every path within one clock has more than 5 ns.
+Read flat, a header input into slice 0 has 12.7 ps of setup, while the top's own timing by the slice's model gives it 60.7 ps, so the top's layout flow gives the link inputs 60 ps more than their budget.
 
 At most 32% of cells may be SLVT.
 RVT and LVT are the default, and SLVT is used on critical paths only.
@@ -585,16 +585,44 @@ Power
 Grid
 ----
 
-Each slice has M1 and M2 rails, M5 straps running north-south and M6 straps running east-west, and its M6 straps are its power pins.
+Each slice has M1 and M2 rails, M5 straps running north-south and M6 straps running east-west, and takes its supply on its M6 straps.
 The top repeats the slice's strap pitches and offsets over its own area, measured from the die origin, and places every slice origin on a multiple of those pitches.
 Each slice strap then continues a top strap in all four placements.
 
-The top adds M7 straps over the whole die, landing on the slices' M6, and M8 and M9 for power only.
-Bumps sit on a 50 um grid with VDD and VSS alternating in both directions, about 13 columns by 6 rows.
-M9 straps run north-south at a 25 um pitch with alternating nets, offset by 12.5 um from the bump columns, so every bump has a wide strap of its own net 12.5 um away.
-M8 allows straps of 2 um at most, and one M8 strap of each net in every 50 um would drop about 1.2% by itself.
-M8 therefore carries several 2 um straps of each net in every 50 um, running east-west, and its pitch need not follow the bumps.
-Each bump's 16 um pad joins only the strap of its own net, and the top's analysis is fed at those pads.
+The slice's abstract gives its supply pins only where the top's M7 straps land on its M6 straps, one pin as wide as the M7 strap above it at each landing, and keeps the rest of each strap as an obstruction.
+An analysis of the top then draws each slice's current at its landings, as the slice's own grid does.
+With whole straps as pins, the top's analysis drew the current of a strap at its middle, and a slice's 68 mA came up the two M7 straps nearest its centre (2.32% on VSS against 2.0%, Sign-off, both levels).
+
+The top adds the following, for power only above M7.
+
+.. list-table:: Top supply straps above M6 (positions from the die origin)
+   :header-rows: 1
+   :widths: 8 14 34 44
+
+   * - Layer
+     - Direction
+     - Straps
+     - Reason
+   * - M7
+     - north-south
+     - 0.544 um, each net every 10.8 um, VSS at 2.7 + 10.8k and VDD at 8.1 + 10.8k um
+     - Slice origins are multiples of 10.8 um, so every slice M6 strap gets a landing under each M7 strap of its net, 14 on a VSS strap and 13 on a VDD strap, in all four placements. V6 arrays of 4 x 7 cuts at a 0.078 um pitch.
+   * - M8
+     - east-west
+     - 2.0 um (the layer's maximum width), each net every 12.5 um
+     - Four straps of each net in every 50 um spread the bump current across the M7 straps. V7 arrays of 26 x 7 cuts.
+   * - M9
+     - north-south
+     - three 1.8 um straps of each net at a 3 um pitch beside every bump column, centred 13.5 um west (VDD) and east (VSS) of it
+     - M9 allows 2 um at most, so a group of three replaces one 6 um strap. V8 arrays at a 0.114 um cut pitch.
+
+Bumps sit on a 50 um grid with VDD and VSS alternating in both directions, 12 columns by 6 rows centred on the die, column i at x = 37.606 + 50i um and row j at y = 31.33 + 50j um, VDD where i + j is even.
+Each 16 um pad is built from five north-south and five east-west bars 1.8 um wide, 3.55 um apart.
+The east-west bars of a pad run on over the three straps of its own net and stop 1.6 um short of the other net's straps.
+The top's analysis is fed over the five north-south bars of each pad.
+
+At the workload's 239 mW and 0.7 V, each rail carries 342 mA, 9.5 mA for each of its 36 bumps (11.9 mA at 1.25 times peak).
+Each slice draws about 68 mA a rail, about 0.13 mA at each of its 532 VSS and 494 VDD landings.
 
 Drop budget
 -----------
@@ -608,7 +636,7 @@ The peak power is estimated at about 350 mW, about 0.69 A at 1.25 times peak, or
 A slice's M6 straps are not an ideal supply.
 Current enters them only where the top's M7 straps land and flows along M6 to the slice's M5 straps between landings, a drop that grows with the square of the M7 pitch.
 The slice's analysis is therefore fed only at those landing points, and the worst of the four placements is taken.
-Slice origins follow the M5 and M6 pitches, not the M7 pitch, so the landings can differ between placements.
+Slice origins are multiples of the 10.8 um M7 pitch, so the landings are the same in all four placements.
 The M7 pitch is chosen so that the slice keeps its 0.4% limit on this basis.
 
 SRAM power
