@@ -33,8 +33,8 @@ SLICE_IR_LIMIT_PCT := 0.5
 TOP_IR_LIMIT_PCT := 2.5
 
 # A source square is as wide as an M7 strap where it lands on a slice, and
-# at the top as wide as a pad bar, one on each of a pad's five north-south
-# bars. Sign-off feeds the whole bar, so the map reads a little more.
+# at the top as wide as a pad bar, nine of them along each of a pad's five
+# north-south bars, where sign-off feeds the whole bar.
 
 # slice, fed only where the top's M7 straps land on its M6 pins
 mre_slice-ir: $(slice_final).def $(BUILD)/mre_top/placed.def
@@ -51,7 +51,7 @@ mre_slice-ir: $(slice_final).def $(BUILD)/mre_top/placed.def
 # top, fed at its bump pads, with each slice a macro drawing its peak power
 mre_top-ir: $(top_final).def $(BUILD)/mre_slice/views/mre_slice.lef
 	@mkdir -p $(BUILD)/ir
-	python3 scripts/top_power_sources.py --def $(top_final).def > $(BUILD)/ir/mre_top_sources.toml
+	python3 scripts/top_power_sources.py --def $(top_final).def --along-bars > $(BUILD)/ir/mre_top_sources.toml
 	python3 scripts/ir_map.py --level mre_top --db $(top_final).odb --spef $(top_final).spef \
 	  --libs $(TYPICAL_CELL_LIBS) $(filter-out $(BUILD)/%,$(mre_top_MACRO_LIBS)) \
 	  $(BUILD)/mre_slice/views/mre_slice_typical.lib --sdc constraints/mre_top.func.sdc \

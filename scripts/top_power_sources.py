@@ -2,6 +2,7 @@
 """Print the bump pads of the top's DEF as the sign-off's power sources, in TOML."""
 
 import argparse
+import math
 import re
 from pathlib import Path
 
@@ -54,6 +55,8 @@ def pads(text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", type=Path, required=True)
+    parser.add_argument("--along-bars", action="store_true",
+                        help="points a bar's width apart along each bar, for a solver fed at squares")
     args = parser.parse_args()
 
     found = pads(args.def_file.read_text())
@@ -65,6 +68,11 @@ def main():
     print("[power]")
     for net in NETS:
         points = sorted(found[net])
+        if args.along_bars:
+            count = math.ceil(PAD_UM / BAR_UM)
+            pitch = (PAD_UM - BAR_UM) / (count - 1)
+            points = [(x, y - POINT_OFFSET_UM - PAD_UM / 2 + BAR_UM / 2 + pitch * step) for x, y in points
+                      for step in range(count)]
         print(f"sources.{net} = [")
         for x, y in points:
             print(f'  ["{LAYER}", {x:.3f}, {y:.3f}],')
