@@ -421,7 +421,7 @@ The static drop limit is 3% at 1.25 times the peak-workload power from the bumps
 The package and the chip's own grid up to the bumps are outside this budget.
 At the workload power the slice drops 0.364% on VDD and 0.377% on VSS when fed only at its M7 landings, and the top drops 1.580% on VDD and 1.381% on VSS when fed at its pads, the slices drawing their current at their landing pins (Closure, first round).
 Both meet their limits.
-The project's drop maps at 1.25 times peak read 2.32% and 2.43% for the top and 0.47% and 0.45% for the slice, and their sum, which bounds the drop from a bump to any slice cell, is 2.79% on VDD and 2.89% on VSS against 3% (``make ir-maps``).
+The project's drop maps at 1.25 times peak read 2.03% and 2.19% for the top and 0.47% and 0.45% for the slice, and their sum, which bounds the drop from a bump to any slice cell, is 2.51% on VDD and 2.64% on VSS against 3% (``make ir-maps``).
 
 Clocks
 ======

@@ -666,7 +666,7 @@ It is written from this specification and Kittiwake-MRE Interface, not from the 
      - Two-member nodes with every member passing, so each slice starts a packet every 2 cycles, reads a top table every cycle and emits a copy every cycle. Keys are spread so that no two slices meet on a bank.
      - ``FIGURE copy_rate_pct`` and ``FIGURE table_read_pct``, the lowest slice's copies and table reads per cycle in percent over the steady window (goal 99 or more)
    * - latency
-     - Single packets without contention, some with one to three wholly dropped leading nodes, which give ``D``. Then a packet one cycle behind a packet of 1 to 8 copies, whose first copy must follow after max(21, 20 + n) cycles.
+     - Single packets without contention, some with one to three wholly dropped leading nodes, which give ``D``. Then a packet one cycle behind a packet of 1 to 8 copies, whose first copy must follow after max(21, 20 + n) cycles. Then, in 21 rounds on every slice, a 24-node walk, a malformed header 16 cycles later and a one-copy packet a cycle after that, so that a malformed header lands on every context while the walker is busy; the one-copy packet's first copy must come after the same number of cycles in every round.
      - ``FIGURE first_copy_latency``, the largest over packets whose first node holds a passing member (goal 24 or less), and ``FIGURE dropped_node_cycles``, which is ``D``
    * - one_copy
      - One-member flood lists without contention.

@@ -12,25 +12,28 @@ hardened once and placed four times, with 40 SRAM macros in all.
 
 ![The routed top level: four slices along the south edge, the eight banks in the north band](doc/images/mre_top_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS with no
-router violation, and the RTL is frozen (see below). Each level has had a
-whole sign-off run, recorded in `runs/signoff.csv`, with its verdict and
-findings in the run record "Sign-off, both levels". The slice misses only
-its clock-slew limit on 7 pins. The top misses its drop limit (2.00% and
-2.32% against 2.0%), one metal rule on its M9 straps, and flat timing by
-23.7 ps, and its timing audit ran past its time-out. Every open item
-stands in `signoff/pending` with its figure.
+The slice is signed off: its whole sign-off run on the layout of this round
+ends SIGNOFF PASS. The top is **not signed off**. Both levels are routed to
+GDS with no router violation. In this round ("Closure, first round") the
+slice's clock slew, the top's drop, the top's M9 width rule and flat timing
+were each fixed at their cause, and sign-off was run again on the new
+layouts, the slice whole and the top in parts (see Sign-off below). No
+whole run of the top has finished on its new layout, and 1.0 is not
+released. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
+Figures are from the layouts built at commit `5e80735` (Slice, third routed
+layout; Top, second routed layout), in the runs named.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, slice | met at SS with OCV, hold also at FF, every mode | sign-off: setup +25.4 ps, hold +6.6 ps, func and shift | Sign-off, both levels |
-| Setup and hold, top | met at SS with OCV, hold also at FF, every mode | sign-off's slack check passes (slices by their timing models); flow: setup +29.5 ps (SS), hold +6.8 ps (FF) | Sign-off, both levels |
-| Flat timing, top with four slice netlists | met at SS and FF, both modes | setup -23.7 ps at SS in func (151 header feed-through ends into slice 0), hold +6.8 ps at FF; shift met (missed) | `make flat-timing`, Top, first routed layout |
-| Static IR drop | 3% at 1.25 times peak; at 1x 2.0% top and 0.4% slice | sign-off at 1x: slice 0.35% VDD and 0.36% VSS (met), top 2.00% and 2.32% (missed); project maps at 1.25x: slice 0.45% and 0.44%, top 1.89% and 1.82% | Sign-off, both levels; `make ir-maps` |
-| SLVT share | at most 32% of cells | slice 5.6%, top 15.0%, whole design 7.2% (final netlists) | `make slvt-share` |
-| Partition grid | continuous with the top's straps in every placement | every M5 and M6 strap continued in all four placements | `make mre_top-grid-check` |
+| Setup and hold, slice | met at SS with OCV, hold also at FF, every mode | sign-off: setup +30.3 ps (SS), hold +6.9 ps (FF), func and shift; clock slew 35.5 ps at TT (limit 60) | Closure, first round (whole sign-off run of the slice) |
+| Setup and hold, top | met at SS with OCV, hold also at FF, every mode | sign-off's slack check passes (slices by their timing models); flow: setup +60.7 ps at the links' 275 ps budget (+0.7 ps with the layout's 60 ps link margin), hold +5.6 ps (FF) | Closure, first round |
+| Flat timing, top with four slice netlists | met at SS and FF, both modes | func: setup +12.7 ps (SS), hold +5.6 ps (FF); shift: setup +348.2 ps, hold +5.6 ps (met) | `make flat-timing`, Closure, first round |
+| Static IR drop | 3% at 1.25 times peak; at 1x 2.0% top and 0.4% slice | sign-off at 1x: top 1.58% VDD and 1.38% VSS, slice 0.36% and 0.38% (met); project maps at 1.25x: top 2.03% and 2.19%, slice 0.47% and 0.45%, bumps to a slice cell at most 2.51% and 2.64% (met) | Closure, first round; `make ir-maps` |
+| SLVT share | at most 32% of cells | slice 5.7%, top 16.5%, whole design 7.5% of 237,400 (final netlists) | `make slvt-share` |
+| Partition grid | continuous with the top's straps in every placement | every M5 and M6 strap continued in all four placements; sign-off's grid check passes at both levels | `make mre_top-grid-check`, Closure, first round |
 | Copy rate, workload | at least 99% | 100% | Testbench, coverage and mutants |
 | Table reads, workload | at least 99% | 100% | Testbench, coverage and mutants |
 | First copy, no contention | at most 24 cycles | 21 cycles, plus 1 for each wholly dropped node | Testbench, coverage and mutants |
@@ -41,16 +44,27 @@ the kit's typical-only SRAM views or on the generated two-port memory view
 are estimates.
 
 The plan sized the design at about 280,000 cells. With `CONTEXTS` at 20, the
-most allowed, the routed design comes to 238,738 cells (four slices of
-49,693 and the top's 39,966, from the final netlists, taps and fillers left
+most allowed, the routed design comes to 237,400 cells (four slices of
+49,457 and the top's 39,572, from the final netlists, taps and fillers left
 out), because a context entry needed about 260 bits rather than the 500
 that the plan assumed.
+
+### Sign-off
+
+`signoff run` on the slice's layout passed all 29 checks that apply
+(SIGNOFF PASS; clock slew 35.5 ps at TT on the worst of 12,852 pins, drop
+0.364% and 0.377%, setup +30.3 ps, hold +6.9 ps). On the top's layout the
+checks were run in parts, each with its own output folder: 23 checks pass
+in one run (among them slack, ir, grid, crossings, lvs, equiv, gatesim,
+mutants and goals), and levels passes on the slice's run. DRC_TEXT
+AUDIT_TEXT
 
 ## RTL freeze
 
 The RTL is frozen at commit `b00e83d`. Every later change to `rtl/` must give,
 in its commit message, the report, review finding or failing test that calls
-for it. The outline that the partitions' 62% utilization gives, and the
+for it. One has been made since: the register port takes no request while
+`reg_rst_n` holds it closed (review finding T4, Kittiwake-MRE Design Review). The outline that the partitions' 62% utilization gives, and the
 utilizations measured on the routed levels, are in `runs/README.rst`.
 
 ## Layout of the repository
@@ -79,10 +93,21 @@ you want results to outlive it.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit tests, the reset simulation, both levels through detailed routing to their final databases, sign-off's function and early checks at both levels, equivalence of both final netlists, scan shift of every chain at both levels, and the project's floorplan, slack, DRC, SLVT, grid and utilization checks |
+| `make ci` | the test command: unit tests, the reset simulation, both levels through detailed routing to their final databases, sign-off's function and early checks at both levels, the proofs of the two mutants that no port shows, equivalence of both final netlists, scan shift of every chain at both levels, and the project's floorplan, slack, DRC, SLVT, grid and utilization checks |
 | `make signoff` | both levels rebuilt to GDS and views, the whole sign-off of each, and every project check (flat timing and the drop maps too); it takes hours and runs outside CI |
 | `make mre_slice-views`, `make mre_top-views` | a level from RTL to its routed database, GDS, LEF and timing models |
 | `make mre_slice-handoff`, `make mre_top-handoff` | every view of a level in its hand-off folder: database, DEF, GDS, LEF, timing models and SPEF for each corner, netlist, SDC for each mode, scan chains and a manifest |
 | `make flat-timing`, `make ir-maps`, `make utilization` | flat timing across both levels, drop maps of both rails at 1.25 times peak, utilization |
 
 The test command is `make ci`, which `.ci/run` calls.
+
+## Release 1.0
+
+Release 1.0 is not made yet. It needs `make signoff` from a clean checkout
+with an empty build folder and `signoff run --release` at each level, and
+the top's whole run does not fit in one working session beside the rest:
+its timing audit takes about four hours a mode, most of a session when run
+alone, and its DRC about three hours. The layouts of "Closure, first round"
+are the best routed databases, and `make mre_slice-handoff` and
+`make mre_top-handoff` build every hand-off view from them
+(Kittiwake-MRE Integration).
