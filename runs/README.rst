@@ -106,16 +106,66 @@ figures use ideal clocks. Each record gives the paths, causes and fixes.
      -
      - Top, first routed layout
 
+   * - trial build, landing pins and M9 bars
+     - both
+     - 20
+     - routed, GDS and views
+     - as below
+     - top +19.9, then -1.2 with the link margin
+     - 
+     - +5.5
+     - 0, then 1 track with a margin on the link outputs
+     - 0
+     - 
+     - Closure, first round
+   * - third route
+     - ``mre_slice``
+     - 20
+     - routed, ECO, GDS and views
+     - 35,620 synthesized, 49,457 in the final netlist
+     - +4.9 (flow, with 70 ps port margins)
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 150.012 x 212.22 um, 65.6%
+     - Closure, first round
+   * - second route
+     - ``mre_top``
+     - 20
+     - routed, ECO, GDS and views
+     - 21,911 synthesized, 39,572 in the final netlist
+     - +34.4 (sign-off); +0.7 in the flow with the 60 ps link margin
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 625.212 x 312.66 um, 72.9%
+     - Closure, first round
+   * - flat timing
+     - both
+     - 20
+     - top with four slice netlists and SPEFs
+     - 237,400
+     - +12.7 (func), +348.2 (shift)
+     - 0
+     - +5.6
+     -
+     -
+     -
+     - Closure, first round
+
 Residence per level change (R2): the VTEP round trip took a sixth cycle
 (Top, first routed layout), and one-copy packets now start every 1.151 cycles
 at 20 contexts, a residence of 23.0 cycles against 24 (Testbench, coverage and
-mutants, rerun by sign-off's bench). The routed design is 4 x 49,693 +
-39,966 = 238,738 cells (final netlists), against the plan's 280,000.
+mutants, rerun by sign-off's bench). The routed design is 4 x 49,457 +
+39,572 = 237,400 cells (final netlists of Closure, first round), against
+the plan's 280,000.
 
 Utilization, counted as the floorplan is sized (cells, taps and macros over
-the core), is 65.7% in the routed slice and 72.9% at the routed top, where
-the slices count as macros; standard cells alone take 51.1% and 9.6% of the
-rows that the macros leave (``make utilization``).
+the core), is 65.6% in the routed slice and 72.9% at the routed top, where
+the slices count as macros; standard cells alone take 50.9% and 9.6% of the
+rows that the macros leave (``make utilization``, Closure, first round).
 
 RTL freeze
 ----------

@@ -56,8 +56,11 @@ that the plan assumed.
 0.364% and 0.377%, setup +30.3 ps, hold +6.9 ps). On the top's layout the
 checks were run in parts, each with its own output folder: 23 checks pass
 in one run (among them slack, ir, grid, crossings, lvs, equiv, gatesim,
-mutants and goals), and levels passes on the slice's run. DRC_TEXT
-AUDIT_TEXT
+mutants and goals), and levels passes on the slice's run. The drc check
+and the timing audit (sdc, constrained, exceptions, clocks) run in runs
+of their own and are listed in `signoff/pending` until they finish; the
+audit needs about 2.5 hours with both modes side by side (Closure, first
+round).
 
 ## RTL freeze
 
