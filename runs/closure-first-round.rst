@@ -263,5 +263,5 @@ setup checks of the final top stand in for it: in ``func``, ``core_rst_n``
 and ``reg_rst_n`` have no input delay, since they are bounded by the 690 ps
 reset paths, and the four slices' ``core_rst_n`` pins are unconstrained
 ends in the top's reading by the slices' models; read flat, those paths
-meet their bound with 16.7 ps or more. In ``shift``, the timer reports
+meet their bound with 24.3 ps or more. In ``shift``, the timer reports
 nothing.
