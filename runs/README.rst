@@ -205,9 +205,10 @@ slice's present 150.012 x 212.22 um.
 Sign-off runs
 -------------
 
-Each level has had one whole ``signoff run`` with ``--record`` (Sign-off,
-both levels), and ``runs/signoff.csv`` holds the recorded figures. The
-slice passed 26 checks, with its clock-slew item open. The top's timing
-audit ran past its time-out, and its drop analysis, crossings and grid
-checks were completed in runs of their own after the missing entries were
-listed. Every remaining item is in ``signoff/pending`` with its figure.
+Each level had one whole ``signoff run`` with ``--record`` on its first
+routed layout (Sign-off, both levels). On the layouts of Closure, first
+round, the slice's whole run ended SIGNOFF PASS, and a second whole run
+with ``--record`` wrote its figures to ``runs/signoff.csv``. The top was
+judged in parts: 23 checks passed in one run, levels in a run of its own,
+and drc and the timing audit run alone (Closure, first round). Every
+remaining item is in ``signoff/pending`` with its figure.
