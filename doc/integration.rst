@@ -13,7 +13,8 @@ The block routes on M1 to M7, uses M8 and M9 for power alone, and takes its supp
 Its ports, registers and behaviour are specified in Kittiwake-MRE Interface, and its design in Kittiwake-MRE Specification.
 
 The slice is signed off, and the top is not (Closure, first round).
-The top's open items are its timing audit and its DRC on the layout of that round, which had not finished, and each stands in ``signoff/pending``.
+The top's open items are its timing audit and its DRC on the layout of Closure, first round.
+Neither had finished, and each stands in ``signoff/pending``.
 
 Hand-off views
 --------------
@@ -131,7 +132,8 @@ The slices are placed in R0 only, because a mirrored slice would reverse the ord
 Their origins lie on multiples of 10.8 um in x and 5.4 um in y.
 In x, 10.8 um is the least common multiple of the 5.4 um strap pitch, the 0.054 um site and the 36 and 48 nm tracks of M3 and M5, so every slice strap continues a top strap and every top pin at the x of its slice pin lies on a track.
 In y, 5.4 um is both the strap pitch and a multiple of two rows.
-The outline and origins come from ``make mre_top-outline``, which derives them from the slice's abstract, and any other placement needs the top's floorplan, pins and grid built again.
+The outline and origins come from ``make mre_top-outline``, which derives them from the slice's abstract.
+Any other placement needs the top's floorplan, pins and grid to be built again.
 
 The slice's abstract obstructs M1 to M6 over its whole outline, so the top crosses the slices on M7 alone, between its M7 straps.
 
@@ -389,7 +391,8 @@ Both levels build their grids from the pitches and offsets of ``flow/grid.tcl``,
      -
      - top
 
-The slice's M6 straps, 38 of each net from x = 2.16 to 147.852 um, carry its supply, and its abstract gives them as pins only where the top's M7 straps land (see below); the rest of each strap is an obstruction.
+The slice's M6 straps, 38 of each net from x = 2.16 to 147.852 um, carry its supply.
+Its abstract gives them as pins only where the top's M7 straps land (see below), and the rest of each strap is an obstruction.
 Its 27 M5 straps of each net lie inside it, and the SRAMs' M4 supply stripes join the M5 straps that cross them.
 The top repeats the M5 and M6 pattern over its core, and all 130 M5 and M6 straps of each slice were found continued by top straps in all four placements (``make mre_top-grid-check``, Top, first placement).
 
@@ -417,11 +420,14 @@ M8 straps of 2 um, each net every 12.5 um, cross the M9 straps and carry the cur
 Drop
 ----
 
-The static drop limit is 3% at 1.25 times the peak-workload power from the bumps to the cells, shared as 2.5% for the top and 0.5% for the slice, that is 2.0% and 0.4% at the workload's own power.
+The static drop limit is 3% at 1.25 times the peak-workload power from the bumps to the cells.
+It is shared as 2.5% for the top and 0.5% for the slice, which is 2.0% and 0.4% at the workload's own power.
 The package and the chip's own grid up to the bumps are outside this budget.
-At the workload power the slice drops 0.364% on VDD and 0.377% on VSS when fed only at its M7 landings, and the top drops 1.580% on VDD and 1.381% on VSS when fed at its pads, the slices drawing their current at their landing pins (Closure, first round).
+At the workload power, the slice fed only at its M7 landings drops 0.364% on VDD and 0.377% on VSS.
+The top fed at its pads, with the slices drawing their current at their landing pins, drops 1.580% on VDD and 1.381% on VSS (Closure, first round).
 Both meet their limits.
-The project's drop maps at 1.25 times peak read 2.03% and 2.19% for the top and 0.47% and 0.45% for the slice, and their sum, which bounds the drop from a bump to any slice cell, is 2.51% on VDD and 2.64% on VSS against 3% (``make ir-maps``).
+The project's drop maps at 1.25 times peak read 2.03% and 2.19% for the top and 0.47% and 0.45% for the slice (``make ir-maps``).
+Their sum bounds the drop from a bump to any slice cell and is 2.51% on VDD and 2.64% on VSS, against 3%.
 
 Clocks
 ======
@@ -612,7 +618,6 @@ Each chain has a buffer at its ``scan_in`` and ``scan_out`` pins.
 
 ``scan_en`` is a static input, 0 in the ``func`` mode and 1 in the ``shift`` mode.
 It drives the scan enable of every scan flip-flop and the test enable of every clock gate, so every gated clock runs while it is 1.
-In the shift mode both clocks run at 10 ns and both resets are held high.
 The layout timed ``scan_en`` as a multicycle path of 14 ``core_clk`` periods, one 10 ns shift cycle, so the tester must switch it at least that long before the next clock edge.
 
 Port budgets
@@ -699,7 +704,8 @@ Minimum delays are 0 at both levels.
 
 The slice's south budget is the top's 275 ps and 15 ps for the top's port buffer and its straight wire to the slice.
 Its north links are registered on both sides, and each side takes 40% of the period.
-The slice's layout was closed to south budgets 70 ps larger and minimum delays 20 ps earlier, and to north budgets 20 ps larger, to cover the clock variation between the levels, while sign-off holds it to the figures of the table.
+To cover the clock variation between the levels, the slice's layout was closed to south budgets 70 ps larger and minimum delays 20 ps earlier, and to north budgets 20 ps larger.
+Sign-off holds it to the figures of the table.
 
 Both levels' constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output with 4 fF.
 Timing with the models uses the chip's own drivers and loads, so these only set the conditions under which each level was closed.
@@ -707,7 +713,8 @@ Timing with the models uses the chip's own drivers and loads, so these only set 
 Port buffers
 ------------
 
-The top's ports are buffered by ``BUFx4_ASAP7_75t_R`` cells, 7,340 of them at placement for its 7,344 ports (Top, first routed layout), and the flow keeps them from being resized or removed.
+The top's ports are buffered by ``BUFx4_ASAP7_75t_R`` cells, 7,340 of them at placement for its 7,344 ports (Top, first routed layout).
+The flow keeps them from being resized or removed.
 Each south port buffer stands in the south band directly under its pin.
 The slice's constraints assume a ``BUFx4_ASAP7_75t_R`` before each of its south inputs, so these buffers must not be removed, resized or moved.
 In the routed top of Closure, first round, hold repair placed a delay cell (``HB1xp67_ASAP7_75t_R``) after the port buffer on 651 of the ``hdr0_data`` inputs and two of ``hdr0_meta``, and on no input of the other pipes.
@@ -716,8 +723,10 @@ Every slice port that switches has a ``BUFx2_ASAP7_75t_R`` of its own, and the s
 Flat timing
 -----------
 
-Read flat with the four slice netlists and their parasitics, every path meets its limits in both modes: setup +12.7 ps at the slow corner and hold +5.6 ps at the fast corner in ``func``, and the worst setup path is a header input into ``u_slice0`` (Closure, first round).
-The top's own timing with the slice's models gives the same path +60.7 ps, because flat, the link budget counts from the mean arrival over the slices' registers too and the slices' clock paths take the derates.
+Read flat with the four slice netlists and their parasitics, every path meets its limits in both modes (Closure, first round).
+In ``func`` the setup slack is +12.7 ps at the slow corner and the hold slack +5.6 ps at the fast corner, and the worst setup path is a header input into ``u_slice0``.
+The top's own timing with the slice's models gives the same path +60.7 ps.
+The flat reading is tighter because its link budget also counts from the mean arrival over the slices' registers, and the slices' clock paths take the derates.
 A chip-level analysis with the models must therefore keep about 50 ps of margin on the header and copy links into the slices, as the top's layout flow does with 60 ps.
 
 Timing models and abstract
@@ -726,7 +735,7 @@ Timing models and abstract
 Timing models
 -------------
 
-Each model is written in a session of its own corner, from the level's constraints at the functional periods with ``scan_en`` left free, so one model serves both modes.
+Each model is written in a separate run of the timer for its corner, from the level's constraints at the functional periods with ``scan_en`` left free, so one model serves both modes.
 The models leave out the following.
 
 - Derates. The constraints are read without ``set_timing_derate``, because the level above applies its own derates to the model's arcs.

@@ -616,7 +616,8 @@ The top adds the following, for power only above M7.
      - three 1.8 um straps of each net at a 3 um pitch beside every bump column, centred 13.5 um west (VDD) and east (VSS) of it
      - M9 allows 2 um at most, so a group of three replaces one 6 um strap. V8 arrays at a 0.114 um cut pitch.
 
-Bumps sit on a 50 um grid with VDD and VSS alternating in both directions, 12 columns by 6 rows centred on the die, column i at x = 37.606 + 50i um and row j at y = 31.33 + 50j um, VDD where i + j is even.
+Bumps sit on a 50 um grid of 12 columns by 6 rows centred on the die, with VDD and VSS alternating in both directions.
+Column i lies at x = 37.606 + 50i um and row j at y = 31.33 + 50j um, and the bump at (i, j) is VDD where i + j is even.
 Each 16 um pad is built from five north-south and five east-west bars 1.8 um wide, 3.55 um apart.
 The east-west bars of a pad run on over the three straps of its own net and stop 1.6 um short of the other net's straps.
 The top's analysis is fed over the five north-south bars of each pad.
@@ -631,7 +632,7 @@ The static drop limit is 3% at 1.25 times the peak-workload power, from the bump
 Since the drops of the two levels add, the limit is shared as 2.5% for the top (bumps to slice pins) and 0.5% for the slice (pins to cells).
 At 0.63 V these are 15.75 mV and 3.15 mV.
 Static drop is linear in current, so at the workload's own power the limits are 2.5 / 1.25 = 2.0% (12.6 mV) for the top and 0.5 / 1.25 = 0.4% (2.52 mV) for the slice.
-The peak power is estimated at about 350 mW, about 0.69 A at 1.25 times peak, or about 18 mA for each of some 39 VDD bumps.
+The workload's power is 239 mW at the typical corner (Sign-off, both levels), 0.43 A at 0.7 V and 1.25 times peak, or about 11.9 mA for each of the 36 VDD bumps.
 
 A slice's M6 straps are not an ideal supply.
 Current enters them only where the top's M7 straps land and flows along M6 to the slice's M5 straps between landings, a drop that grows with the square of the M7 pitch.

@@ -34,12 +34,12 @@ delivers it. In the same trial, that change alone took the worst drop from
 16.26 to 9.36 mV (VSS), now at a VTEP bank in the north band.
 
 The M9 rule (77 violations of M9.W.5, at most 2 um wide) was met by
-building straps and pads from 1.8 um bars: three straps of each net at a
-3 um pitch beside every bump column in place of one 6 um strap, and each
-16 um pad as five north-south bars crossed by five east-west bars that run
-on over the straps of the pad's own net. The sources are one point on each
-north-south pad bar. On a trial build with both changes, sign-off's ir
-check passed:
+building straps and pads from 1.8 um bars. Beside every bump column, three
+straps of each net at a 3 um pitch take the place of one 6 um strap. Each
+16 um pad is five north-south bars crossed by five east-west bars, which
+run on over the straps of the pad's own net. The sources are one point on
+each north-south pad bar. On a trial build with both changes, sign-off's
+ir check passed:
 
 .. list-table::
    :header-rows: 1
@@ -107,15 +107,15 @@ On the layouts of this round, flat timing is met in both modes:
 
 The worst path is again a header input into slice 0 (``hdr0_data[273]``).
 Its port budget counts from 495.0 ps and its register is clocked at 430.2
-ps (561.5 and 488.5 ps before), and its data takes 299 ps, of which 257 ps
-are hold buffers, one HB1 at the top (651 of slice 0's 1,024
-``hdr0_data`` inputs have one) and four in the slice. Hold padding is still
+ps (561.5 and 488.5 ps before). Its data takes 299 ps, of which 257 ps are
+hold buffers, one HB1 at the top and four in the slice. At the top, 651 of
+slice 0's 1,024 ``hdr0_data`` inputs have such an HB1. Hold padding is still
 most of the path, so this margin rests on the hold repair of both levels
 and should be watched in every new layout. The shift mode's worst setup is
 the 690 ps bound between the clocks (``held_addr`` to ``access_addr``).
 
-The links compare as follows (func; the top's own reading counts the
-slices by their timing models):
+The links compare as follows in func, where the top's own reading counts
+the slices by their timing models:
 
 .. list-table::
    :header-rows: 1
@@ -138,14 +138,14 @@ Mutants and review
 
 The top's mutant 26 (the malformed bit of slice 0's context read
 multiplexer stuck at 0) changes only timing, when the walker is busy as a
-malformed header reaches the node queue; the latency run now sends a
+malformed header reaches the node queue. The latency run now sends a
 malformed header behind a 24-node walk in every context and catches it
-(29 of 30 at the top). Top mutant 3 and slice mutant 21 change no port in
-any run that the interface allows, which a proof of each shows
-(``make mutant-proofs``; each proof has a control that drops one
-assumption and fails). The review of the architecture changes gave T1 to
-T10 (Kittiwake-MRE Design Review); T4 was an RTL fault, fixed in the
-register port.
+(29 of 30 at the top). A proof of each shows that top mutant 3 and slice
+mutant 21 change no port in any run that the interface allows
+(``make mutant-proofs``). Each proof has a control that drops one
+assumption and fails. The review of the architecture changes gave T1 to
+T10 (Kittiwake-MRE Design Review). T4 was an RTL fault and was fixed in
+the register port.
 
 Drop maps against sign-off
 --------------------------
@@ -155,8 +155,9 @@ database at 1.25 times peak. The slice's map is fed at the top's M7
 landings, as sign-off's analysis of the slice is. The top's map now draws
 each slice's current at its landing pins, as sign-off does, and is fed at
 nine 1.8 um squares along each north-south pad bar, where sign-off feeds
-the whole bar; a first version fed one square a bar and read 2.32% and
-2.43%. The figures of this round, with the map's scaled back to 1x:
+the whole bar. A first version fed one square a bar and read 2.32% and
+2.43%. The figures of this round are below, with each map reading also
+scaled back to 1x:
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +185,7 @@ the whole bar; a first version fed one square a bar and read 2.32% and
 
 The slice's map agrees with sign-off within 0.02 points. The top's map
 reads more on VSS, with its worst value at the macro node of ``u_slice0``
-and the die's west edge, where sign-off's worst lies at a VTEP bank; the
+and the die's west edge, where sign-off's worst lies at a VTEP bank. The
 cause has not been found, and the map stays on the safe side. The
 combined drop from the bumps to a slice cell, taken as the top's worst
 plus the slice's worst at 1.25 times peak, is at most 2.51% on VDD and
@@ -197,10 +198,10 @@ The top's configuration now has a patience of 12 (a 4-hour time-out for
 each tool). The audit of the first routed top was started alone at the
 start of the round, with 4 jobs, so that both modes ran side by side. It
 passed all 6,439 timed ports once in each mode and 3,184 of them a second
-time in 95 minutes (about 100 ports a minute and mode), and was stopped
-there: the machine's memory ran short once the other runs of the round
-had started. On the second routed top it was started again with 2 jobs,
-which run the two modes one after the other.
+time in 95 minutes (about 100 ports a minute and mode). It was stopped
+there because the machine's memory ran short once the other runs of the
+round had started. On the second routed top it was started again with 2
+jobs, which run the two modes one after the other.
 
 Layouts of the round
 --------------------
@@ -237,9 +238,9 @@ passed:
    PASS  mutants      2 of 2 items passed, 3780 s
    SIGNOFF PASS mre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its figures: setup +30.3 ps, hold +6.9 ps, 47.4 mW, die 31,836 um2 against
-the goal of 33,700 um2. A second whole run with ``--record`` wrote them to
-``runs/signoff.csv``.
+Its figures are setup +30.3 ps, hold +6.9 ps, 47.4 mW and a die of
+31,836 um2 against the goal of 33,700 um2. A second whole run with
+``--record`` wrote them to ``runs/signoff.csv``.
 
 The top was judged in parts, each with its own output folder. One run of
 every check but drc, levels and the timing audit passed 23 checks:
@@ -259,9 +260,9 @@ every check but drc, levels and the timing audit passed 23 checks:
 
 The levels check, run on its own after the slice's pass, passed (its
 pending row is removed). While the timing audit runs, the timer's own
-setup checks of the final top stand in for it: in ``func``, ``core_rst_n``
+setup checks of the final top stand in for it. In ``func``, ``core_rst_n``
 and ``reg_rst_n`` have no input delay, since they are bounded by the 690 ps
 reset paths, and the four slices' ``core_rst_n`` pins are unconstrained
-ends in the top's reading by the slices' models; read flat, those paths
+ends in the top's reading by the slices' models. Read flat, those paths
 meet their bound with 24.3 ps or more. In ``shift``, the timer reports
 nothing.
