@@ -611,7 +611,7 @@ Bits 8K to 8K + 7 are the eight chains of ``u_sliceK``, in the order of the slic
      - 1,600
      - no
 
-The lengths are counted from the scan chain files of the layouts of Slice, second routed layout, and Top, first routed layout, 56,285 flip-flops in all.
+The lengths are counted from the scan chain files of the layouts of Slice, second routed layout, and Top, first routed layout, 56,285 flip-flops in all, and are the same in the layouts of Closure, first round.
 ``SDFH`` has only an inverting output, so every flip-flop inverts the shifted bit, and a chain of odd length returns the complement of what was shifted in.
 The chains were stitched by place after global placement, and ``LEVEL_scan_chains.tsv`` gives each chain's flip-flops from position 0, the one nearest ``scan_in``.
 Each chain has a buffer at its ``scan_in`` and ``scan_out`` pins.
