@@ -13,8 +13,7 @@ The block routes on M1 to M7, uses M8 and M9 for power alone, and takes its supp
 Its ports, registers and behaviour are specified in Kittiwake-MRE Interface, and its design in Kittiwake-MRE Specification.
 
 The slice is signed off, and the top is not (Closure, first round).
-The top's open items are its timing audit and its DRC on the layout of Closure, first round.
-Neither had finished, and each stands in ``signoff/pending``.
+Every check of the top passes in runs of its own except its timing audit, which had not finished on the layout of that run, and which stands in ``signoff/pending``.
 
 Hand-off views
 --------------

@@ -266,3 +266,23 @@ reset paths, and the four slices' ``core_rst_n`` pins are unconstrained
 ends in the top's reading by the slices' models. Read flat, those paths
 meet their bound with 24.3 ps or more. In ``shift``, the timer reports
 nothing.
+
+The drc check ran alone for 2 hours 57 minutes and found no violation of
+a judged rule. Its only failure was the pending row of the 77 M9.W.5
+violations, which is removed since:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 10605 s
+         fail pending/*: nothing fails under the pending row mre_top:drc: remove the row
+         note: the deck ran on 404 of the die's 2016 windows; --seed draws others
+         note: 260720 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The timing audit of the second routed top, run alone with 2 jobs, audits
+the modes one after the other. In 2 hours 35 minutes it had passed all
+6,439 timed ports of ``func`` once and 6,263 a second time, and had not
+begun ``shift``. It did not finish before the round ended, so sdc,
+constrained, exceptions and clocks stay in ``signoff/pending``. A whole
+run of the top with 4 or more jobs, both modes side by side and no other
+large run beside it, needs about 2.5 hours for the audit and 3 hours for
+drc, which run in parallel.

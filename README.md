@@ -56,11 +56,12 @@ that the plan assumed.
 0.364% and 0.377%, setup +30.3 ps, hold +6.9 ps). On the top's layout the
 checks were run in parts, each with its own output folder: 23 checks pass
 in one run (among them slack, ir, grid, crossings, lvs, equiv, gatesim,
-mutants and goals), and levels passes on the slice's run. The drc check
-and the timing audit (sdc, constrained, exceptions, clocks) run in runs
-of their own and are listed in `signoff/pending` until they finish; the
-audit needs about 2.5 hours with both modes side by side (Closure, first
-round).
+mutants and goals), levels passes on the slice's run, and drc passes in
+a run of its own (no violation of a judged rule in the 404 windows that
+the deck reads; the 77 violations of M9's 2 um maximum width are gone).
+Only the timing audit (sdc, constrained, exceptions and clocks) has not
+finished on the top's new layout. It needs about 2.5 hours with both modes
+side by side, and stands in `signoff/pending` (Closure, first round).
 
 ## RTL freeze
 
