@@ -9,9 +9,9 @@ foreach corner $::env(CORNERS) {
 }
 
 # The mode file sources the level's constraints, and they source sign-off's
-# port budget helper. The timer writes back what they resolve to, with the
-# budgets counted from the register that the helper chose, so the written
-# file needs neither.
+# port budget procedures. The timer writes back what they resolve to, with
+# the budgets counted from the register that those procedures chose, so the
+# written file needs neither.
 set ::clock_tree_built 1
 source $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
