@@ -29,7 +29,7 @@ layout; Top, second routed layout), in the runs named.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup and hold, slice | met at SS with OCV, hold also at FF, every mode | sign-off: setup +30.3 ps (SS), hold +6.9 ps (FF), func and shift; clock slew 35.5 ps at TT (limit 60) | Closure, first round (whole sign-off run of the slice) |
-| Setup and hold, top | met at SS with OCV, hold also at FF, every mode | sign-off's slack check passes (slices by their timing models); flow: setup +60.7 ps at the links' 275 ps budget (+0.7 ps with the layout's 60 ps link margin), hold +5.6 ps (FF) | Closure, first round |
+| Setup and hold, top | met at SS with OCV, hold also at FF, every mode | sign-off: setup +34.4 ps (SS), hold +5.5 ps (FF), func and shift, slices by their timing models (met); the layout flow keeps 60 ps more on the link inputs | Closure, first round |
 | Flat timing, top with four slice netlists | met at SS and FF, both modes | func: setup +12.7 ps (SS), hold +5.6 ps (FF); shift: setup +348.2 ps, hold +5.6 ps (met) | `make flat-timing`, Closure, first round |
 | Static IR drop | 3% at 1.25 times peak; at 1x 2.0% top and 0.4% slice | sign-off at 1x: top 1.58% VDD and 1.38% VSS, slice 0.36% and 0.38% (met); project maps at 1.25x: top 2.03% and 2.19%, slice 0.47% and 0.45%, bumps to a slice cell at most 2.51% and 2.64% (met) | Closure, first round; `make ir-maps` |
 | SLVT share | at most 32% of cells | slice 5.7%, top 16.5%, whole design 7.5% of 237,400 (final netlists) | `make slvt-share` |
@@ -108,10 +108,10 @@ The test command is `make ci`, which `.ci/run` calls.
 ## Release 1.0
 
 Release 1.0 is not made yet. It needs `make signoff` from a clean checkout
-with an empty build folder and `signoff run --release` at each level, and
-the top's whole run does not fit in one working session beside the rest:
-its timing audit takes about four hours a mode, most of a session when run
-alone, and its DRC about three hours. The layouts of "Closure, first round"
+with an empty build folder and `signoff run --release` at each level. The
+top's whole run takes about three hours when nothing else runs beside it:
+its timing audit about 2.5 hours with both modes side by side, and its DRC
+about three hours, in parallel. The layouts of "Closure, first round"
 are the best routed databases, and `make mre_slice-handoff` and
 `make mre_top-handoff` build every hand-off view from them
 (Kittiwake-MRE Integration).
