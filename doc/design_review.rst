@@ -2,8 +2,8 @@
 Kittiwake-MRE Design Review
 ===========================
 
-The plan was reviewed before any design work by independent reviewers who were given only the requirements and the plan.
-They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults they could show with a failing case.
+The plan was reviewed independently before any design work, with only the requirements and the plan as input.
+Concrete cases were worked through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), its budgets were recomputed, and only faults that could be shown with a failing case were reported.
 The first review gave R1 to R14.
 A second review on the same terms worked the plan with those fixes and gave S1 to S6.
 Each of the six was checked against the plan, and all six held.
@@ -125,8 +125,8 @@ Changes after the plan
 ======================
 
 The architecture changes made after the plan's review (the displacement table, the register port after a core reset, the reset of ``reg_clk``, the drain marker, the copy queue, the extra stage of the VTEP round trip and the reset sequence) were reviewed on the same terms.
-The reviewers had only the requirements and the specification (Kittiwake-MRE Specification and Kittiwake-MRE Interface), and reported faults they could show with a concrete case.
-That review gave T1 to T10.
+This review had only the requirements and the specification (Kittiwake-MRE Specification and Kittiwake-MRE Interface) as input, and reported only faults that could be shown with a concrete case.
+It gave T1 to T10.
 Each finding was then checked against the RTL by a directed case in the testbench.
 T4 was a fault of the RTL, and its case failed before the fix and passes after it.
 T3 and T5 were not, and their cases pass on the RTL as it stood.
@@ -165,7 +165,7 @@ The review also listed points on which the documents were silent (where VTEP req
    * - T5
      - Slice 2's only open context retires in the cycle in which the marker is set. A marker that counted that context as open would hold DRAINED bit 2 at 0 until the slice gets more traffic, and the node-reuse procedure would poll forever.
      - medium
-     - None in the RTL, which counts the open contexts after that cycle's retirement. The rule is stated: a context retiring as the marker is set counts before it, and a header transferring at that edge counts after it.
+     - None in the RTL, which counts the open contexts after that cycle's retirement. The rule is now stated. A context retiring as the marker is set counts before it, and a header transferring at that edge counts after it.
      - drain (copies released at delays swept across the marker). A marker that counts the retiring context fails this case.
    * - T6
      - The specification had no copy queue, gave a pipeline without it, and put the first header-buffer read in cycle 18 while the pipeline table put it in cycles 19 to 20.

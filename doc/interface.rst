@@ -894,7 +894,9 @@ A request displaced with the old value can still wait at its bank for up to abou
 The read-back of step 3 adds a whole access (about 20 ns), so no old place is cleared while such a request waits.
 
 The reference model places 1,024 random tunnels and 2,048 random VNIs by these procedures on 20 seeds (``python3 -m model.placement --tunnels 1024 --vnis 2048 --seeds 20``).
-It loads the VTEP table in two ways: group by group, largest group first, choosing each group's displacement once as when the table is loaded before traffic, and one tunnel at a time in random order with group moves under step 3.
+It loads the VTEP table in two ways.
+One is group by group, largest group first, with each group's displacement chosen once, as when the table is loaded before traffic.
+The other is one tunnel at a time in random order, with group moves under step 3.
 
 .. list-table:: Placement over 20 seeds
    :header-rows: 1

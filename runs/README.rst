@@ -104,7 +104,7 @@ figures use ideal clocks. Each record gives the paths, causes and fixes.
      -
      -
      -
-     - Top, first routed layout
+     - Closure, first round
 
    * - trial build, landing pins and M9 bars
      - both

@@ -13,8 +13,8 @@ function checks were run on both levels with 20 contexts.
    bench_start_interval=1.102 bench_contexts=20 context_cycles=22.04
 
 All twelve runs take about 3.5 s of simulation together. Line coverage is
-99.75% at the top (803 of 805 lines; the two left are in the register port's
-idle wait) and 100% in the slice.
+99.75% at the top (803 of 805 lines) and 100% in the slice. The two lines
+not covered are in the register port's idle wait.
 
 The first mutant draw left eight survivors at the top and four at the slice,
 within the rates but each a gap in the bench. Directed checks were added
@@ -41,24 +41,24 @@ as drain markers.
 The four survivors left were judged not visible at the top's ports, and no
 test was found that shows them:
 
-* ``stash_hit_q`` stuck at 1 in ``vni_hit`` (slice 1): the hit is only used
+* ``stash_hit_q`` stuck at 1 in ``vni_hit`` (slice 1). The hit is only used
   together with the list bit, which a lookup without a stash match leaves at
   0, and the miss counter has its own term.
-* The low header buffer's read enable forced on (slice 1): a copy's header is
+* The low header buffer's read enable forced on (slice 1). A copy's header is
   loaded only after a read made for that context in the cycle before, so idle
   reads never reach an output.
 * Bit 11 of context file read port A stuck at 0 (slice 0, context 14, the
-  malformed bit): only the node queue's prefetch sees it, and the walker
-  decides from port B. This one is not proved; two directed scenarios on the
-  mutated design moved no copy.
-* ``meta[45]`` of context 8 inverted (slice level): the inverted bit is fed
+  malformed bit). Only the node queue's prefetch sees it, and the walker
+  decides from port B. This one is not proved, and two directed scenarios on
+  the mutated design moved no copy.
+* ``meta[45]`` of context 8 inverted (slice level). The inverted bit is fed
   back into its own flop, which toggles it at every edge of the entry's gated
-  clock, and a walked context always sees three such edges, so the stored
-  value reads back unchanged.
+  clock. A walked context always sees three such edges, so the stored value
+  reads back unchanged.
 
 Gate-level simulation of the synthesized slice passed every run from three
 random starts and from all ones. On the routed slice every run failed at the
 first accepted header, because the bench sampled outputs and drove inputs at
 the rising edge, which races with flops behind a clock tree in a zero-delay
-simulation. The bench is being changed to act away from the edge; until then
-``gatesim`` on the routed netlist is open.
+simulation. The bench is being changed to act away from the edge, and until
+then ``gatesim`` on the routed netlist is open.

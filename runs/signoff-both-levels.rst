@@ -3,15 +3,15 @@ Sign-off, both levels
 
 Each level had a whole ``signoff run`` with ``--record`` on the layouts of
 "Slice, second routed layout" and "Top, first routed layout", the slice
-first, as the top's levels check asks. Both ran beside each other on this
+first, as the top's levels check asks. Both ran at the same time on this
 machine, with 4 jobs for the slice and 6 for the top.
 
 Slice
 -----
 
-The run passed 26 checks and ended with SIGNOFF FAIL, on the record check
-alone: the pending list still held the record row that this very run
-filled, and the row is removed since. Its figures are in
+The run passed 26 checks and ended with SIGNOFF FAIL on the record check
+alone, because the pending list still held the record row that this run
+filled. That row has since been removed. The run's figures are in
 ``runs/signoff.csv``.
 
 .. code-block:: text
@@ -34,11 +34,11 @@ The drop is 2.44 mV on VDD and 2.51 mV on VSS (0.35% and 0.36% against
 0.4%), fed only where the top's M7 straps land. Setup has 25.4 ps and hold
 6.6 ps. The timing audit finished in about 80 minutes. The one miss is the
 clock slew at 7 copy-queue registers, which share a leaf with the header
-buffer's clock pins; the strong leaf buffer brought the worst pin from 186
-to 73 ps, and a buffer of their own for the SRAM pins is the next step.
+buffer's clock pins. The strong leaf buffer brought the worst pin from 186
+to 73 ps, and a separate buffer for the SRAM pins is the next step.
 
 The mutant inverting bit 45 of a stored context's metadata (entry 8)
-survives, also after the bench drew that metadata byte at random; why no
+survives, even after the bench drew that metadata byte at random. Why no
 copy shows it has not been found.
 
 Top
@@ -47,10 +47,10 @@ Top
 The top's run ended with SIGNOFF FAIL after 2.5 hours. Thirteen checks
 (structure, placement, equiv, parasitics, electrical, slack, corners, rtl,
 power, lvs, routing, macros, gatesim) failed only on rows of the pending
-list that dated from before the top was routed, and are passing; the rows
-are removed since. bench, coverage, mutants, size, design, lock and goals
-passed. The drc check found 77 violations of one rule, which stock blocks
-do not break:
+list that dated from before the top was routed, and are passing. Those rows
+have since been removed. The bench, coverage, mutants, size, design, lock
+and goals checks passed. The drc check found 77 violations of one rule,
+which stock blocks do not break:
 
 .. code-block:: text
 
@@ -59,23 +59,24 @@ do not break:
 
 The top's M9 straps beside the bump columns are 6 um wide and must be split
 into straps of 2 um at most. The levels check did not count the slice's
-run, whose verdict was FAIL on its stale record row. Its crossings check then found two crossings with no entry and
-the raw core reset reaching the slices' pins, and its grid check found no
-power sources; both were listed (the bump pads as sources) and a run of
-those two checks alone passed.
+run, whose verdict was FAIL on its stale record row. The top's crossings
+check then found two crossings with no entry and the raw core reset
+reaching the slices' pins, and its grid check found no power sources. Both
+were listed (the bump pads as sources), and a run of those two checks alone
+passed.
 
 A run of the power and drop checks alone, with the bump pads as sources,
 measured 239.1 mW and a drop of 14.0 mV on VDD at slice 3 and 16.3 mV on
 VSS at slice 0 (2.003% and 2.322% against 2.0%). The worst points lie in
-the middle of the slices, whose current comes down the top's M7 straps; the
-project's own map spreads each slice's current evenly and reads less.
+the middle of the slices, whose current comes down the top's M7 straps. The
+project's drop map spreads each slice's current evenly and reads less.
 
 The timing audit (sdc, constrained, exceptions, clocks) ran past its
 60-minute time-out with 5,404 of the top's 7,344 ports through the first of
 its two passes. The top's setup and hold are judged by the slack check,
 which passed, and by flat timing, which misses by 23.7 ps (see
-"Top, first routed layout").
+"Closure, first round", Flat timing).
 
 Two mutants survive at the top: ``stash_hit_q`` stuck at 1 in slice 1's VNI
 lookup, and one bit of the context file's read multiplexer stuck at 0 in
-slice 0. Both are listed here as open; no better test has been written yet.
+slice 0. Both are listed here as open. No better test has been written yet.

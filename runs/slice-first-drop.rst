@@ -5,7 +5,7 @@ Sign-off's power and drop checks were run on the routed slice of "Slice,
 first routed layout", with the bench's workload run on the final netlist for
 activity. The slice's supply was fed only where the top's M7 straps land on
 its M6 straps, as the specification requires. ``scripts/slice_feed_points.py``
-finds those points from the placed top: every slice origin lies on the
+finds those points from the placed top. Every slice origin lies on the
 10.8 um M7 pitch, so all four placements give the same 494 VDD and 532 VSS
 points in slice coordinates, and each is matched to an M6-M7 via of the top.
 
@@ -30,8 +30,8 @@ points in slice coordinates, and each is matched to an M6-M7 via of the top.
 
 The SRAM macros draw 30.33 mW of the total. Feeding at the landings roughly
 doubles the median drop (0.16 to 0.30 mV) but moves the worst point by only
-0.13 mV, so the miss does not come from the feed. The worst point is the same
-in both runs: a clock buffer (``clkbuf_3_2_0_core_clk``) at (36.1, 158.5) um,
-beside the end of a row. The cause has not been found yet; a rail that ends
+0.13 mV, so the miss does not come from the feed. In both runs the worst
+point is a clock buffer (``clkbuf_3_2_0_core_clk``) at (36.1, 158.5) um,
+beside the end of a row. The cause has not been found yet. A rail that ends
 at a macro's halo without a strap over it is the first thing to check. Power
 and drop rest on the kit's typical-only SRAM views and are estimates.

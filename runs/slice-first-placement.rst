@@ -7,7 +7,7 @@ contexts and placed on its first floorplan (commit ``bd355e1``).
 Synthesis gave 29,482 cells, 10,646 of them registers, and 24 clock gates.
 That is less than half of the plan's estimate of about 62,000 cells a slice,
 because the context entries came out at about 260 bits against the plan's
-500: only the metadata bits that the copy descriptor carries are stored, and
+500. Only the metadata bits that the copy descriptor carries are stored, and
 the source address is kept as its 22-bit tag. The core was set for 62%
 utilization with the eight macros counted, which gave an outline of
 150.012 x 197.1 um against the plan's 150 x 240 um. The width stays 150 um

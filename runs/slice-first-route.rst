@@ -76,12 +76,12 @@ layout:
    slack        setup +5.7 ps (slow), hold +1.7 ps (fast)
    electrical   pass
 
-The tree has 762 buffers in 8 levels; register arrivals at the fast corner
-lie between 164 and 202 ps. 6,357 hold buffers were added in all, for the
-scan hops, the inputs with a 0 ps minimum delay and the 50 ps hold of the
-SRAM inputs. The slice is 150.012 x 212.22 um, 64% utilized, with 3.3% of
-its cells SLVT.
+The tree has 762 buffers in 8 levels, and register arrivals at the fast
+corner lie between 164 and 202 ps. 6,357 hold buffers were added in all,
+for the scan hops, the inputs with a 0 ps minimum delay and the 50 ps hold
+of the SRAM inputs. The slice is 150.012 x 212.22 um, 64% utilized, with
+3.3% of its cells SLVT.
 
-Not run on this layout: the full sign-off (DRC, LVS, sign-off's own routing
-check, IR, clocks, equivalence) and a scan shift simulation. The margins of
-+5.7 ps and +1.7 ps leave little room.
+The full sign-off (DRC, LVS, sign-off's own routing check, IR, clocks,
+equivalence) and a scan shift simulation were not run on this layout. The
+margins of +5.7 ps and +1.7 ps leave little room.

@@ -5,8 +5,8 @@ The top was synthesized with the slice as a black box and placed, first on a
 provisional slice abstract of 150 x 240 um and then on the routed slice's own
 LEF and timing models.
 
-On the provisional abstract the flow's own port buffering did not converge:
-it buffered the 7,184 south ports with delay cells and the placer pushed them
+On the provisional abstract the flow's own port buffering did not converge.
+It buffered the 7,184 south ports with delay cells, and the placer pushed them
 along the south band past the slices' ends (overflow stuck near 0.15 after
 7 minutes). A placement hook now puts each south port buffer directly under
 its pin before global placement. The runs that followed decided the bank
@@ -21,7 +21,7 @@ order and the band:
      - failing ends
      - overflow (tracks)
    * - 1
-     - own port-buffer placement; VTEP banks west, segment banks east
+     - own port-buffer placement, VTEP banks west and segment banks east
      - -71.5 / -578
      - 20
      - 4,043

@@ -1,4 +1,4 @@
-# openroad -python -exit scripts/check_floorplan.py -- --level LEVEL --def DEF --config CONFIG --lef LEF...
+# Run under openroad -python, which provides odb, with the arguments after "--".
 
 import argparse
 import json
@@ -9,7 +9,7 @@ from pathlib import Path
 
 import odb
 
-# Pin order on the south edge, west to east, and the ports of the north edge.
+# south pins west to east, north port prefixes
 SLICE_SOUTH = ["hdr_data", "hdr_meta", "hdr_valid", "hdr_ready",
                "cp_hdr", "cp_desc", "cp_valid", "cp_ready"]
 SLICE_NORTH = ["core_clk", "core_rst_n", "scan_", "vtep_", "seg_", "tbl_"]
@@ -34,8 +34,7 @@ RULES = {
     },
 }
 
-# Signal pins of a hardened slice lie on its north and south edges, those
-# of an SRAM on one side edge.
+# signal pin sides of slices and SRAMs
 MACRO_PIN_SIDES = {"mre_slice": [{"north", "south"}]}
 SRAM_PIN_SIDES = [{"west"}, {"east"}]
 
@@ -96,8 +95,7 @@ def pin_sides(pins, outline):
     return sides
 
 
-# Whether the RTL of a level reaches a module, not looking into the blocks
-# that the level holds as hardened macros.
+# modules reached in the RTL, hardened macros not entered
 def rtl_reaches(design_path, module, hardened):
     design = json.loads(Path(design_path).read_text())
     bodies = {}
@@ -162,8 +160,7 @@ def main():
         report("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
                f"{utilization:.1f}% of {core_area:.0f} um2, target {target:.0f}% within {UTILIZATION_TOLERANCE:.0f}")
 
-    # macros: orientation, pin sides, pin edges facing free core, halo on
-    # each side and keep-out before each pin edge
+    # macro orientation, pin edges, halos and keep-outs
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", "2"))
     halo_y = float(settings.get("MACRO_ROWS_HALO_Y", settings.get("MACRO_ROWS_HALO_X", "2")))
     outlines = {inst.getName(): box(inst.getBBox()) for inst in macros}
@@ -204,7 +201,7 @@ def main():
                f"{name}: {len(intruders)} cells within {halo_x:g} um east and west or {halo_y:g} um north and south"
                + (f", first {sorted(intruders)[0]}" if intruders else ""))
 
-    # pins: sides, layers and the south order
+    # pin sides, layers and south order
     pins = {}
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):

@@ -35,7 +35,7 @@ def number(text):
 
 
 def read_report(path):
-    """Figures of one run's report; raises Unreadable on a missing or cut-off report."""
+    """Figures of one run's report, or Unreadable if it is missing or cut off."""
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:

@@ -569,7 +569,7 @@ def test_register_map():
     send(registers, 2)
     assert [registers.read(count_address(k, COUNT_COPIES)) for k in range(4)] == [1, 1, 2, 1]
 
-    # one slice only: the other three keep the old node
+    # one slice written, the other three keep the old node
     registers.write_row(TABLE_FLOOD, HEAD, FloodNode((plain(40), plain(41), Member(), Member()), 0, True).pack(), 2)
     assert len(send(registers, 2).copies) == 2
     assert len(send(registers, 3).copies) == 1

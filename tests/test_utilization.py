@@ -21,8 +21,8 @@ def row(result, level="util_case"):
 def test_cells_over_rows_left_by_the_macro():
     result = run()
     assert result.returncode == 0, result.stdout
-    # 40 um2 of cells on 104 um2 of rows; with the 18 um2 macro and 2 um2 of
-    # taps over the 144 um2 core
+    # 40 um2 of cells on 104 um2 of rows, then with the 18 um2 macro and
+    # 2 um2 of taps over the 144 um2 core
     assert row(result)[1:5] == ["40", "104", "144", "18"]
     assert row(result)[-2:] == ["38.5%", "41.7%"]
     assert result.stdout.splitlines()[-1].startswith("PASS")
