@@ -1,7 +1,8 @@
 source [file join $::env(FLOW_DIR) common summary.tcl]
 
 # gcell edges whose usage a congestion report puts over their capacity
-# The router writes the report only when some edge is over capacity.
+# The router writes the report only when some edge is over capacity, so a
+# report left from an earlier run is removed before each route.
 proc overflowed {report} {
   if {![file exists $report]} {
     return 0
@@ -23,8 +24,10 @@ proc overflowed {report} {
 # nets held to their layers still leave a track or two over, as at the
 # header buffer's corners, it is routed again without timing.
 set congestion $::env(REPORTS_DIR)/congestion_final.rpt
+file delete -force $congestion
 global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose
 if {[overflowed $congestion]} {
+  file delete -force $congestion
   global_route -congestion_iterations 30 -critical_nets_percentage 0 \
     -congestion_report_file $congestion -verbose
 }

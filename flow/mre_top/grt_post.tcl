@@ -21,6 +21,7 @@ source [file join $::env(FLOW_DIR) common grt_post.tcl]
 # stay under 120% of what it can fill.
 if {[overflowed $congestion]} {
   set_global_routing_layer_adjustment M4 0.05
+  file delete -force $congestion
   global_route -congestion_iterations 100 -critical_nets_percentage 0 \
     -congestion_report_file $congestion -verbose
   estimate_parasitics -global_routing
