@@ -8,19 +8,19 @@ mre_slice,bench_start_interval,1.151
 mre_slice,bench_table_read_pct,100
 mre_slice,bench_window_end_ns,2393.3
 mre_slice,bench_window_start_ns,1704
-mre_slice,cell_area_um2,8202.71
+mre_slice,cell_area_um2,8196.21
 mre_slice,core_area_um2,30289.4
 mre_slice,die_area_um2,31835.5
 mre_slice,excepted_endpoints,4
 mre_slice,exceptions,5
-mre_slice,hold_slack_ns,0.006947
+mre_slice,hold_slack_ns,0.006412
 mre_slice,max_delays_ns,0.69
 mre_slice,period_ns,0.69
-mre_slice,power_mw,47.4077
-mre_slice,setup_slack_ns,0.030336
+mre_slice,power_mw,47.4158
+mre_slice,setup_slack_ns,0.031292
 mre_slice,synth_cells,35612
 mre_slice,timed_endpoints,55606
-mre_slice,wire_length_um,458173
+mre_slice,wire_length_um,457279
 mre_top,bench_contexts,20
 mre_top,bench_copy_rate_pct,100
 mre_top,bench_cycles,1000
@@ -30,13 +30,13 @@ mre_top,bench_start_interval,1.151
 mre_top,bench_table_read_pct,100
 mre_top,bench_window_end_ns,2393.3
 mre_top,bench_window_start_ns,1704
-mre_top,cell_area_um2,5116.09
+mre_top,cell_area_um2,5107.72
 mre_top,context_cycles,23.02
 mre_top,core_area_um2,194467
 mre_top,die_area_um2,195479
-mre_top,hold_slack_ns,0.005466
+mre_top,hold_slack_ns,0.005835
 mre_top,period_ns,0.69
-mre_top,power_mw,49.622
-mre_top,setup_slack_ns,0.037238
-mre_top,synth_cells,22098
-mre_top,wire_length_um,622336
+mre_top,power_mw,49.6892
+mre_top,setup_slack_ns,0.041169
+mre_top,synth_cells,21803
+mre_top,wire_length_um,608180
