@@ -393,11 +393,11 @@ Both levels build their grids from the pitches and offsets of ``flow/grid.tcl``,
 The slice's M6 straps, 38 of each net from x = 2.16 to 147.852 um, carry its supply.
 Its abstract gives them as pins only where the top's M7 straps land (see below), and the rest of each strap is an obstruction.
 Its 27 M5 straps of each net lie inside it, and the SRAMs' M4 supply stripes join the M5 straps that cross them.
-The top repeats the M5 and M6 pattern over its core, and all 130 M5 and M6 straps of each slice were found continued by top straps in all four placements (``make mre_top-grid-check``, Top, first placement).
+The top repeats the M5 and M6 pattern over its core, and all 130 M5 and M6 straps of each slice were found continued by top straps in all four placements of the final layouts (``scripts/check_grid_alignment.py``, Release 1.0).
 
 Current enters a slice only where the top's M7 straps land on its M6 straps, through V6 vias at a cut pitch of 0.078 um.
 Slice origins are multiples of 10.8 um, so the landings fall at the same slice coordinates in every placement.
-They lie at x = 2.7 + 10.8k um on each VSS strap (14 a strap) and at x = 8.1 + 10.8k um on each VDD strap (13 a strap), 532 VSS and 494 VDD landings a slice (Slice, first power and drop analysis).
+They lie at x = 2.7 + 10.8k um on each VSS strap (14 a strap) and at x = 8.1 + 10.8k um on each VDD strap (13 a strap), 532 VSS and 494 VDD landings a slice (Release 1.0).
 A slice moved by an odd multiple of 5.4 um would keep its strap continuity but shift its landings by half the M7 pitch, and its drop would have to be analysed again.
 
 Bumps
@@ -408,7 +408,7 @@ Column i lies at x = 37.606 + 50i um (i = 0 to 11) and row j at y = 31.33 + 50j 
 The bump at (i, j) is VDD when i + j is even and VSS when it is odd, so the nets alternate in both directions, the south-west bump is VDD, and each net has 36 bumps.
 Each bump lands on a 16 x 16 um pad on M9 centred on it.
 The pads are the top's supply sources in its drop analysis.
-These are the positions of the routed top (Closure, first round).
+These are the positions of the routed top (Release 1.0).
 
 M9 allows no shape wider than 2 um (rule M9.W.5), so the pads and straps are built from bars 1.8 um wide.
 Each pad is five north-south bars crossed by five east-west bars, 3.55 um apart, and the bump contacts its five north-south bars.
@@ -425,8 +425,8 @@ The package and the chip's own grid up to the bumps are outside this budget.
 At the workload power, the slice fed only at its M7 landings drops 0.364% on VDD and 0.377% on VSS.
 The top fed at its pads, with the slices drawing their current at their landing pins, drops 1.580% on VDD and 1.381% on VSS (Closure, first round).
 Both meet their limits.
-The project's drop maps at 1.25 times peak read 2.03% and 2.19% for the top and 0.47% and 0.45% for the slice (``make ir-maps``).
-Their sum bounds the drop from a bump to any slice cell and is 2.51% on VDD and 2.64% on VSS, against 3%.
+The project's drop maps at 1.25 times peak read 2.04% on VDD and 2.18% on VSS for the top and 0.47% and 0.45% for the slice (``make ir-maps``, Release 1.0).
+Their sum bounds the drop from a bump to any slice cell and is 2.51% on VDD and 2.63% on VSS, against 3%.
 
 Clocks
 ======
@@ -446,51 +446,51 @@ In the shift mode both run at 10 ns.
      - Mean
    * - slice, ``core_clk``
      - slow
-     - 256.1
-     - 312.8
-     - 284.4
+     - 254.6
+     - 299.6
+     - 277.1
    * - slice, ``core_clk``
      - typical
-     - 187.0
-     - 232.2
-     - 209.6
+     - 185.9
+     - 223.3
+     - 204.6
    * - slice, ``core_clk``
      - fast
-     - 145.7
-     - 187.9
-     - 166.8
+     - 145.4
+     - 179.2
+     - 162.3
    * - top, ``core_clk``
      - slow
-     - 445.9
-     - 547.1
-     - 496.5
+     - 408.1
+     - 505.2
+     - 456.7
    * - top, ``core_clk``
      - typical
-     - 328.6
-     - 406.7
-     - 367.6
+     - 300.3
+     - 370.1
+     - 335.2
    * - top, ``core_clk``
      - fast
-     - 257.4
-     - 326.7
+     - 236.7
      - 292.1
+     - 264.4
    * - top, ``reg_clk``
      - slow
-     - 112.8
-     - 118.9
-     - 115.8
+     - 114.2
+     - 119.5
+     - 116.8
    * - top, ``reg_clk``
      - typical
-     - 83.1
-     - 87.9
-     - 85.5
+     - 83.3
+     - 87.5
+     - 85.4
    * - top, ``reg_clk``
      - fast
-     - 64.7
-     - 69.1
-     - 66.9
+     - 64.2
+     - 67.9
+     - 66.1
 
-The slice figures are from the models of Slice, second routed layout, and the top figures from those of Top, first routed layout.
+The figures of both levels are from the models of Release 1.0.
 
 Balancing at the top
 --------------------
@@ -498,15 +498,18 @@ Balancing at the top
 The top's ``core_clk`` tree reaches the four slice clock pins, the top's registers and the bank clock pins.
 The tree builder takes a slice pin as a sink with the insertion delay of the slice's model and balances it against the model's longest clock path, which leaves the slice's registers ahead of the top's by about half the model's spread.
 ``flow/mre_top/slice_clocks.tcl`` therefore delays each slice clock pin after the tree is built, and once more on the global route's wires.
-It adds ``BUFx4_ASAP7_75t_R`` buffers ahead of the pin until the pin's arrival plus the model's mean insertion delay (284.4 ps at the slow corner) comes within 12 ps of the mean clock arrival of the top's registers at the slow corner.
-The routed top has one such buffer before each slice, an instance whose name starts with ``u_sliceK_clock_delay``.
-The slice clock pins arrive at 257 to 269 ps and the top's registers and banks at about 450 to 572 ps at the slow corner, and each slice's mean register arrival lies 13 to 25 ps after the top's (Top, first routed layout).
+It adds ``BUFx4_ASAP7_75t_R`` buffers ahead of the pin until the pin's arrival plus the model's mean insertion delay (277.1 ps at the slow corner) comes within 12 ps of the mean clock arrival of the top's registers at the slow corner.
+The script only adds buffers, so a pin can end up as much as one buffer delay late.
+The routed top has one such buffer, before ``u_slice1`` (an instance whose name starts with ``u_slice1_clock_delay``), and none before the other slices.
+At the slow corner, taking each arrival midway between its early and late value, the slice clock pins arrive at 187 to 226 ps and the top's registers and banks at 455 to 487 ps (Release 1.0).
+Read flat with the slice netlists and their parasitics, the mean register arrival of ``u_slice2`` lies 3 ps before the top's, those of ``u_slice3`` and ``u_slice0`` 5 and 9 ps after it, and that of ``u_slice1`` 43 ps after it (Release 1.0).
+The buffer before ``u_slice1`` was added after the tree was built and left that slice 21 ps late on the placement estimates, and the routed clock wires made its pin later still.
 
 The integrator must keep the following.
 
 - The delay buffers before the slice clock pins stay, and no tool balances the slice pins again against the model's longest path.
 - A slice with a new layout brings a new model, and the balancing must be run again with the new mean insertion delay.
-- The top was closed on the assumption that the chip's registers at the far end of a link see ``core_clk`` at the same time as the top's own registers, about the top model's mean insertion delay after the clock pin (496.5 ps at the slow corner), and take no more than the budgets of Port budgets. Chip-level timing with the models checks the links at any clock arrival, but a chip clock far from that point moves slack from one side of a link to the other.
+- The top was closed on the assumption that the chip's registers at the far end of a link see ``core_clk`` at the same time as the top's own registers, about the top model's mean insertion delay after the clock pin (456.7 ps at the slow corner), and take no more than the budgets of Port budgets. Chip-level timing with the models checks the links at any clock arrival, but a chip clock far from that point moves slack from one side of a link to the other.
 - Paths between the two clocks and from the raw resets are bounded to 690 ps rather than declared false, and the chip's constraints must keep these bounds.
 
 Resets
@@ -610,7 +613,7 @@ Bits 8K to 8K + 7 are the eight chains of ``u_sliceK``, in the order of the slic
      - 1,600
      - no
 
-The lengths are counted from the scan chain files of the layouts of Slice, second routed layout, and Top, first routed layout, 56,285 flip-flops in all, and are the same in the layouts of Closure, first round.
+The lengths are counted from the scan chain files of the final layouts of Release 1.0, 56,285 flip-flops in all.
 ``SDFH`` has only an inverting output, so every flip-flop inverts the shifted bit, and a chain of odd length returns the complement of what was shifted in.
 The chains were stitched by place after global placement, and ``LEVEL_scan_chains.tsv`` gives each chain's flip-flops from position 0, the one nearest ``scan_in``.
 Each chain has a buffer at its ``scan_in`` and ``scan_out`` pins.
@@ -712,19 +715,24 @@ Timing with the models uses the chip's own drivers and loads, so these only set 
 Port buffers
 ------------
 
-The top's ports are buffered by ``BUFx4_ASAP7_75t_R`` cells, 7,340 of them at placement for its 7,344 ports (Top, first routed layout).
+The top's ports are buffered by ``BUFx4_ASAP7_75t_R`` cells, 7,313 of them in the routed top for its 7,344 ports (Release 1.0).
 The flow keeps them from being resized or removed.
+Every link, register-port and reset pin has one, and the two clock pins, ``scan_en`` and 28 of the scan pins have none.
 Each south port buffer stands in the south band directly under its pin.
 The slice's constraints assume a ``BUFx4_ASAP7_75t_R`` before each of its south inputs, so these buffers must not be removed, resized or moved.
-In the routed top of Closure, first round, hold repair placed a delay cell (``HB1xp67_ASAP7_75t_R``) after the port buffer on 651 of the ``hdr0_data`` inputs and two of ``hdr0_meta``, and on no input of the other pipes.
-Every slice port that switches has a ``BUFx2_ASAP7_75t_R`` of its own, and the slice's port nets are not changed after placement.
+In the routed top of Release 1.0, no delay cell follows the port buffer of any input.
+A single input, ``hdr2_meta[28]``, has a cell between its port buffer and the slice pin, a ``BUFx12f_ASAP7_75t_SL`` placed by timing repair.
+On the copy outputs, hold repair placed delay cells (``HB1xp67_ASAP7_75t_R`` and ``HB2xp67_ASAP7_75t_R``) between the slice pin and the port buffer, 784 cells on 403 outputs of pipe 2, 114 on 65 outputs of pipe 3, one on one output of pipe 0, and none on pipe 1.
+Every slice port other than ``core_clk`` has a cell of its own, and the slice's port nets are not changed after placement.
+In the slice of Release 1.0, 2,116 of these 2,254 cells are delay cells (``HB1xp67`` and ``HB2xp67``) and the rest are buffers.
 
 Flat timing
 -----------
 
-Read flat with the four slice netlists and their parasitics, every path meets its limits in both modes (Closure, first round).
-In ``func`` the setup slack is +12.7 ps at the slow corner and the hold slack +5.6 ps at the fast corner, and the worst setup path is a header input into ``u_slice0``.
-The top's own timing with the slice's models gives the same path +60.7 ps.
+Read flat with the four slice netlists and their parasitics, every path meets its limits in both modes (``make flat-timing``, Release 1.0).
+In ``func`` the setup slack is +11.8 ps at the slow corner and the hold slack +5.8 ps at the fast corner.
+The worst setup path runs from the table writer's staging register to the table port register of ``u_slice3``, and the worst link input is a header input into ``u_slice2`` with +19.2 ps.
+The top's own timing with the slice's models gives that link input +63.1 ps.
 The flat reading is tighter because its link budget also counts from the mean arrival over the slices' registers, and the slices' clock paths take the derates.
 A chip-level analysis with the models must therefore keep about 50 ps of margin on the header and copy links into the slices, as the top's layout flow does with 60 ps.
 
