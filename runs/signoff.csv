@@ -34,9 +34,13 @@ mre_top,cell_area_um2,5107.72
 mre_top,context_cycles,23.02
 mre_top,core_area_um2,194467
 mre_top,die_area_um2,195479
+mre_top,excepted_endpoints,348
+mre_top,exceptions,10
 mre_top,hold_slack_ns,0.005835
+mre_top,max_delays_ns,0.69
 mre_top,period_ns,0.69
 mre_top,power_mw,49.6892
 mre_top,setup_slack_ns,0.041169
 mre_top,synth_cells,21803
+mre_top,timed_endpoints,37962
 mre_top,wire_length_um,608180
