@@ -39,7 +39,7 @@ mre_top,exceptions,10
 mre_top,hold_slack_ns,0.005835
 mre_top,max_delays_ns,0.69
 mre_top,period_ns,0.69
-mre_top,power_mw,49.6892
+mre_top,power_mw,239.352
 mre_top,setup_slack_ns,0.041169
 mre_top,synth_cells,21803
 mre_top,timed_endpoints,37962
