@@ -12,8 +12,8 @@ The header and copy links of the four egress pipes leave by the south edge, and 
 The block routes on M1 to M7, uses M8 and M9 for power alone, and takes its supply from a bump array on M9.
 Its ports, registers and behaviour are specified in Kittiwake-MRE Interface, and its design in Kittiwake-MRE Specification.
 
-The slice is signed off, and the top is not (Closure, first round).
-Every check of the top passes in runs of its own except its timing audit, which had not finished on the layout of that run, and which stands in ``signoff/pending``.
+The slice is signed off: its release run of sign-off ended SIGNOFF PASS (Release 1.0).
+The top is not signed off. Its last release run passed every check but one, the comparison of its power figure with the recorded one, which had been recorded without the slices' own power; the figure has been recorded again, and a further release run of the top has not been made (Release 1.0).
 
 Hand-off views
 --------------
@@ -422,8 +422,8 @@ Drop
 The static drop limit is 3% at 1.25 times the peak-workload power from the bumps to the cells.
 It is shared as 2.5% for the top and 0.5% for the slice, which is 2.0% and 0.4% at the workload's own power.
 The package and the chip's own grid up to the bumps are outside this budget.
-At the workload power, the slice fed only at its M7 landings drops 0.364% on VDD and 0.377% on VSS.
-The top fed at its pads, with the slices drawing their current at their landing pins, drops 1.580% on VDD and 1.381% on VSS (Closure, first round).
+At the workload power, the slice fed only at its M7 landings drops 0.366% on VDD and 0.378% on VSS.
+The top fed at its pads, with the slices drawing their current at their landing pins, drops 1.601% on VDD and 1.471% on VSS (sign-off, Release 1.0).
 Both meet their limits.
 The project's drop maps at 1.25 times peak read 2.04% on VDD and 2.18% on VSS for the top and 0.47% and 0.45% for the slice (``make ir-maps``, Release 1.0).
 Their sum bounds the drop from a bump to any slice cell and is 2.51% on VDD and 2.63% on VSS, against 3%.

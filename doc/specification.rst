@@ -314,17 +314,17 @@ Cells and area
      - Macros
      - Outline
    * - ``mre_slice`` at 20 contexts
-     - 35,620 synthesized (12,852 registers), 49,457 in the final netlist and 3,997 taps
+     - 35,620 synthesized (12,852 registers), 49,348 in the final netlist and 3,997 taps
      - 8, 11,540 um2
-     - 150.012 x 212.22 um (770 rows), 65.6% utilized
+     - 150.012 x 212.22 um (770 rows), 65.5% utilized
    * - ``mre_top``
-     - 21,911 synthesized (4,889 registers), 39,572 in the final netlist and 9,415 taps
+     - 21,815 synthesized (4,889 registers), 40,351 in the final netlist and 9,415 taps
      - 8, 9,030 um2, and the four slices
      - 625.212 x 312.66 um, 72.9% utilized
 
-The figures are from Slice, third routed layout, and Top, second routed layout (Closure, first round), and utilization counts cells, taps and macros over the core.
+The figures are from the layouts of Release 1.0, and utilization counts cells, taps and macros over the core.
 Cell counts are those of the final netlists, without taps, fillers and decaps.
-The routed design is therefore 4 x 49,457 + 39,572 = 237,400 cells, below the plan's 280,000 even at the largest allowed ``CONTEXTS``.
+The routed design is therefore 4 x 49,348 + 40,351 = 237,743 cells, below the plan's 280,000 even at the largest allowed ``CONTEXTS``.
 Both levels stay well under the 110,000 cells that one sign-off run can take on this machine.
 
 Floorplan
@@ -477,27 +477,30 @@ The SRAM macros, whose views are typical only, take a derate of 10%, twice that 
      - Slack
      - Run
    * - ``mre_slice``, routed, setup at SS, with the layout's port margins
-     - +4.9 ps
-     - Slice, third routed layout (Closure, first round)
-   * - ``mre_slice``, routed, hold at FF
-     - +8.2 ps
-     - Slice, third routed layout (Closure, first round)
+     - +15.0 ps
+     - Release 1.0 (the flow's final report)
+   * - ``mre_slice``, sign-off, setup at SS
+     - +31.3 ps
+     - Release 1.0
+   * - ``mre_slice``, sign-off, hold at FF
+     - +6.4 ps
+     - Release 1.0
    * - ``mre_top``, sign-off, setup at SS, slices by their timing models
-     - +34.4 ps
-     - Top, second routed layout (Closure, first round)
+     - +41.2 ps
+     - Release 1.0
    * - ``mre_top``, sign-off, hold at FF
-     - +5.5 ps
-     - Top, second routed layout (Closure, first round)
+     - +5.8 ps
+     - Release 1.0
    * - both levels flat, setup at SS, ``func``
-     - +12.7 ps
-     - Closure, first round (``make flat-timing``)
+     - +11.8 ps
+     - Release 1.0 (``make flat-timing``)
    * - both levels flat, hold at FF
-     - +5.6 ps
-     - Closure, first round (``make flat-timing``)
+     - +5.8 ps
+     - Release 1.0 (``make flat-timing``)
 
 Every path to or from an SRAM macro is timed with the kit's typical-only views or the generated two-port view, so these slacks are estimates.
-The ``shift`` mode is met at both levels. Its worst setup path is the 690 ps bound between the clocks (+356.8 ps at the top, Closure, first round), and every path within one clock has more than 5 ns.
-Read flat, a header input into slice 0 has 12.7 ps of setup, while the top's own timing by the slice's model gives it 60.7 ps, so the top's layout flow gives the link inputs 60 ps more than their budget.
+The ``shift`` mode is met at both levels. Its worst setup path is the 690 ps bound between the clocks (+381.5 ps read flat, Release 1.0), and every path within one clock has more than 5 ns.
+Read flat, the worst header input, into slice 2, has 19.2 ps of setup, while the top's own timing by the slice's model gives it 63.1 ps, so the top's layout flow gives the link inputs 60 ps more than their budget.
 
 At most 32% of cells may be SLVT.
 RVT and LVT are the default, and SLVT is used on critical paths only.

@@ -154,18 +154,114 @@ figures use ideal clocks. Each record gives the paths, causes and fixes.
      -
      -
      - Closure, first round
+   * - release build
+     - ``mre_slice``
+     - 20
+     - routed, ECO, GDS and views, from an empty build folder
+     - 35,620 synthesized, 49,348 in the final netlist
+     - +15.0 (flow, with 70 ps port margins); +31.3 (sign-off)
+     - 0
+     - +8.1 (flow); +6.4 (sign-off)
+     - 0
+     - 0
+     - 150.012 x 212.22 um, 65.5%
+     - Release 1.0
+   * - release build
+     - ``mre_top``
+     - 20
+     - routed, GDS and views, from an empty build folder
+     - 21,815 synthesized, 40,351 in the final netlist
+     - +3.1 (flow, with the 60 ps link margin); +41.2 (sign-off)
+     - 0
+     - +5.8 (flow); +5.8 (sign-off)
+     - 0
+     - 0
+     - 625.212 x 312.66 um, 72.9%
+     - Release 1.0
+   * - flat timing
+     - both
+     - 20
+     - top with four slice netlists and SPEFs
+     - 237,743
+     - +11.8 (func), +381.5 (shift)
+     - 0
+     - +5.8
+     -
+     -
+     -
+     - Release 1.0
+   * - slice release run
+     - ``mre_slice``
+     - 20
+     - sign-off with ``--release``: SIGNOFF PASS, 29 checks
+     - 49,348
+     - +31.3
+     - 0
+     - +6.4
+     - 0
+     - 0 (drc, 71 of 352 windows)
+     - 31,836 um2
+     - Release 1.0
+   * - top release run, first
+     - ``mre_top``
+     - 20
+     - sign-off with ``--release``: FAIL (levels, record), 28 passed
+     - 40,351
+     - +41.2
+     - 0
+     - +5.8
+     - 0
+     - 0 (drc, 404 of 2,016 windows)
+     - 195,479 um2
+     - Release 1.0
+   * - top audit record
+     - ``mre_top``
+     - 20
+     - ``--only constrained,exceptions --record``: four figures written
+     - 40,351
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.0
+   * - top release run, second
+     - ``mre_top``
+     - 20
+     - sign-off with ``--release``: FAIL (record, power only), 29 passed
+     - 40,351
+     - +41.2
+     - 0
+     - +5.8
+     - 0
+     - 0 (drc, 404 of 2,016 windows)
+     - 195,479 um2
+     - Release 1.0
+   * - top power record
+     - ``mre_top``
+     - 20
+     - ``--only power --record``: power written again
+     - 40,351
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.0
 
 Residence per level change (R2): the VTEP round trip took a sixth cycle
 (Top, first routed layout), and one-copy packets now start every 1.151 cycles
 at 20 contexts, a residence of 23.0 cycles against 24 (Testbench, coverage and
-mutants, rerun by sign-off's bench). The routed design is 4 x 49,457 +
-39,572 = 237,400 cells (final netlists of Closure, first round), against
-the plan's 280,000.
+mutants, rerun by sign-off's bench). The routed design is 4 x 49,348 +
+40,351 = 237,743 cells (final netlists of Release 1.0), against the plan's
+280,000.
 
 Utilization, counted as the floorplan is sized (cells, taps and macros over
-the core), is 65.6% in the routed slice and 72.9% at the routed top, where
+the core), is 65.5% in the routed slice and 72.9% at the routed top, where
 the slices count as macros; standard cells alone take 50.9% and 9.6% of the
-rows that the macros leave (``make utilization``, Closure, first round).
+rows that the macros leave (``make utilization``, Release 1.0).
 
 RTL freeze
 ----------
@@ -207,8 +303,12 @@ Sign-off runs
 
 Each level had one whole ``signoff run`` with ``--record`` on its first
 routed layout (Sign-off, both levels). On the layouts of Closure, first
-round, the slice's whole run ended SIGNOFF PASS, and a second whole run
-with ``--record`` wrote its figures to ``runs/signoff.csv``. The top was
-judged in parts: 23 checks passed in one run, levels in a run of its own,
-and drc and the timing audit run alone (Closure, first round). Every
-remaining item is in ``signoff/pending`` with its figure.
+round, the slice's whole run ended SIGNOFF PASS, and the top was judged in
+parts (Closure, first round). On the release layouts, built from an empty
+build folder, the slice's release run ended SIGNOFF PASS. The top had two
+release runs: the first failed levels, having started before the slice's
+run had ended, and record, on four audit figures never recorded; the
+second passed 29 checks and failed record on the power figure alone,
+which had been recorded without the slices' own power. Runs of their own
+then recorded the audit figures and recorded the power again, and a third
+release run of the top has not been made (Release 1.0).

@@ -12,56 +12,78 @@ hardened once and placed four times, with 40 SRAM macros in all.
 
 ![The routed top level: four slices along the south edge, the eight banks in the north band](doc/images/mre_top_routed.png)
 
-The slice is signed off: its whole sign-off run on the layout of this round
-ends SIGNOFF PASS. The top is **not signed off**. Both levels are routed to
-GDS with no router violation. In this round ("Closure, first round") the
-slice's clock slew, the top's drop, the top's M9 width rule and flat timing
-were each fixed at their cause, and sign-off was run again on the new
-layouts, the slice whole and the top in parts (see Sign-off below). No
-whole run of the top has finished on its new layout, and 1.0 is not
-released. Every open item stands in `signoff/pending` with its figure.
+The slice is signed off: `signoff run --release` on the release layout
+ended SIGNOFF PASS. The top is **not signed off**. Its last release run
+passed 29 of its 30 checks, among them the timing audit, drc, ir, slack
+and levels, and failed only its record check: the recorded power of the
+top (49.7 mW) had been written by a run that did not count the slices' own
+power, and the run measured 239.35 mW with it. The power figure has been
+recorded again, and the release run of the top that would compare against
+it has not been made. Flat timing across both levels, the drop maps and
+every other project check pass on the same layouts (Release 1.0).
 
 ## Targets and results
 
-Figures are from the layouts built at commit `5e80735` (Slice, third routed
-layout; Top, second routed layout), in the runs named.
+Figures are from the layouts built from an empty build folder at commit
+`4354545`, whose flow inputs the release commit leaves unchanged, in the
+runs named. Each run is recorded in `runs/` under the title given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, slice | met at SS with OCV, hold also at FF, every mode | sign-off: setup +30.3 ps (SS), hold +6.9 ps (FF), func and shift; clock slew 35.5 ps at TT (limit 60) | Closure, first round (whole sign-off run of the slice) |
-| Setup and hold, top | met at SS with OCV, hold also at FF, every mode | sign-off: setup +34.4 ps (SS), hold +5.5 ps (FF), func and shift, slices by their timing models (met); the layout flow keeps 60 ps more on the link inputs | Closure, first round |
-| Flat timing, top with four slice netlists | met at SS and FF, both modes | func: setup +12.7 ps (SS), hold +5.6 ps (FF); shift: setup +348.2 ps, hold +5.6 ps (met) | `make flat-timing`, Closure, first round |
-| Static IR drop | 3% at 1.25 times peak; at 1x 2.0% top and 0.4% slice | sign-off at 1x: top 1.58% VDD and 1.38% VSS, slice 0.36% and 0.38% (met); project maps at 1.25x: top 2.03% and 2.19%, slice 0.47% and 0.45%, bumps to a slice cell at most 2.51% and 2.64% (met) | Closure, first round; `make ir-maps` |
-| SLVT share | at most 32% of cells | slice 5.7%, top 16.5%, whole design 7.5% of 237,400 (final netlists) | `make slvt-share` |
-| Partition grid | continuous with the top's straps in every placement | every M5 and M6 strap continued in all four placements; sign-off's grid check passes at both levels | `make mre_top-grid-check`, Closure, first round |
-| Copy rate, workload | at least 99% | 100% | Testbench, coverage and mutants |
-| Table reads, workload | at least 99% | 100% | Testbench, coverage and mutants |
-| First copy, no contention | at most 24 cycles | 21 cycles, plus 1 for each wholly dropped node | Testbench, coverage and mutants |
-| Start interval x contexts | at most 24 cycles | 1.151 x 20 = 23.0 | Testbench, coverage and mutants |
+| Clock | 1.45 GHz (690 ps) at SS | met at both levels and flat | Release 1.0 |
+| Setup and hold, slice | met at SS with OCV, hold also at FF, every mode | sign-off: setup +31.3 ps (SS), hold +6.4 ps (FF), func and shift; clock slew 33.5 ps at TT (limit 60) | Release 1.0 (`signoff run --release`, slice) |
+| Setup and hold, top | met at SS with OCV, hold also at FF, every mode | sign-off: setup +41.2 ps (SS), hold +5.8 ps (FF), func and shift, slices by their timing models; the layout flow keeps 60 ps more on the link inputs | Release 1.0 (second release run of the top) |
+| Flat timing, top with four slice netlists | met at SS and FF, both modes | func: setup +11.8 ps (SS), hold +5.8 ps (FF); shift: setup +381.5 ps, hold +5.8 ps | Release 1.0 (`make flat-timing`) |
+| Static IR drop | 3% at 1.25 times peak; at 1x 2.0% top and 0.4% slice | sign-off at 1x: top 1.60% VDD and 1.47% VSS, slice 0.366% VDD and 0.378% VSS; project maps at 1.25x: top 2.04% and 2.18%, slice 0.47% and 0.45%, bumps to a slice cell at most 2.51% and 2.63% | Release 1.0 (release runs, the top's second; `make ir-maps`) |
+| SLVT share | at most 32% of cells | slice 5.7%, top 15.8%, whole design 7.4% of 237,743 (final netlists) | Release 1.0 (`make slvt-share`) |
+| Outline | slice at most 33,700 um2, top at most 195,480 um2 | slice 150.012 x 212.22 um (31,836 um2), top 625.212 x 312.66 um (195,479 um2) | Release 1.0 (sign-off goals) |
+| Partition grid | continuous with the top's straps in every placement | every M5 and M6 strap continued in all four placements; sign-off's grid check passes at both levels | Release 1.0 (`make mre_top-grid-check`, sign-off grid) |
+| Copy rate, workload | at least 99% | 100% | Release 1.0 (sign-off bench) |
+| Table reads, workload | at least 99% | 100% | Release 1.0 (sign-off bench) |
+| First copy, no contention | at most 24 cycles | 21 cycles, plus 1 for each wholly dropped node | Release 1.0 (sign-off bench) |
+| Start interval x contexts | at most 24 cycles | 1.151 x 20 = 23.0 | Release 1.0 (sign-off bench) |
 
-Runs are recorded in `runs/` under the titles given here. Figures that rest on
-the kit's typical-only SRAM views or on the generated two-port memory view
-are estimates.
+Figures that rest on the kit's typical-only SRAM views or on the generated
+two-port memory view are estimates.
 
 The plan sized the design at about 280,000 cells. With `CONTEXTS` at 20, the
-most allowed, the routed design comes to 237,400 cells (four slices of
-49,457 and the top's 39,572, from the final netlists, taps and fillers left
+most allowed, the routed design comes to 237,743 cells (four slices of
+49,348 and the top's 40,351, from the final netlists, taps and fillers left
 out), because a context entry needed about 260 bits rather than the 500
 that the plan assumed.
 
 ### Sign-off
 
-`signoff run` on the slice's layout passed all 29 checks that apply
-(SIGNOFF PASS; clock slew 35.5 ps at TT on the worst of 12,852 pins, drop
-0.364% and 0.377%, setup +30.3 ps, hold +6.9 ps). On the top's layout the
-checks were run in parts, each with its own output folder: 23 checks pass
-in one run (among them slack, ir, grid, crossings, lvs, equiv, gatesim,
-mutants and goals), levels passes on the slice's run, and drc passes in
-a run of its own (no violation of a judged rule in the 404 windows that
-the deck reads; the 77 violations of M9's 2 um maximum width are gone).
-Only the timing audit (sdc, constrained, exceptions and clocks) has not
-finished on the top's new layout. It needs about 2.5 hours with both modes
-side by side, and stands in `signoff/pending` (Closure, first round).
+At the slice, `signoff run --release` passed all 29 checks that apply in
+51 minutes (drop 0.366% and 0.378% fed at the top's M7 landings, clock
+slew 33.5 ps at TT on the worst of 12,852 pins, die 31,836 um2). At the
+top, the first release run was started while the slice's run was still in
+progress and failed levels, which passed in a run of its own once the
+slice's run had ended, and record, on four timing-audit figures that had
+never been recorded. The second release run, after those were recorded,
+passed 29 checks (timing audit in 118 minutes, 15 of them held, drc, ir at 1.60% and 1.47%,
+levels) and failed record on power alone, as above. The figures of both
+levels are in `runs/signoff.csv`. `signoff/pending` lists no sign-off item;
+its one row is read by the project's placement-stage slack check, since the
+slice's placement, before timing repair and with its 70 ps port margins,
+misses by 178.5 ps (the routed slice meets timing).
+
+What stays open, or was not done, is listed here and in the run record
+(Release 1.0, What was not run):
+
+- A release run of the top against the power figure recorded again. It
+  takes about two hours, the slice's run must have ended before it
+  starts, and it was not run.
+- `make signoff` was not run as one command. Its steps were run one by one
+  from the empty build folder, with `signoff run --release` at each level
+  in place of its plain sign-off runs and the two levels side by side.
+- Read flat, `u_slice1`'s registers see `core_clk` 43 ps after the top's,
+  against 3 ps before to 9 ps after for the other slices, because the
+  script that balances the slice clock pins only adds buffers. Flat timing
+  passes with it.
+- The top's drop map reads more on VSS than sign-off at 1x, with its worst
+  at `u_slice0` where sign-off's lies elsewhere; the cause is not found, and
+  the map errs on the safe side.
 
 ## RTL freeze
 
@@ -107,11 +129,17 @@ The test command is `make ci`, which `.ci/run` calls.
 
 ## Release 1.0
 
-Release 1.0 is not made yet. It needs `make signoff` from a clean checkout
-with an empty build folder and `signoff run --release` at each level. The
-top's whole run takes about three hours when nothing else runs beside it:
-its timing audit about 2.5 hours with both modes side by side, and its DRC
-about three hours, in parallel. The layouts of "Closure, first round"
-are the best routed databases, and `make mre_slice-handoff` and
-`make mre_top-handoff` build every hand-off view from them
-(Kittiwake-MRE Integration).
+Release 1.0 is built from an empty build folder at commit `4354545`, whose
+flow inputs the release commit leaves unchanged. It is **not signed off**,
+since the top is not (see above).
+`make targets` passed on the same layouts, and `make mre_slice-handoff`
+and `make mre_top-handoff` build every hand-off view from them, with a
+manifest of each file's SHA-256 (Kittiwake-MRE Integration). The run
+record (Release 1.0) gives each run with its figures.
+
+`make signoff` was not run as one command: its steps were run one at a
+time, with `signoff run --release` in place of its plain sign-off runs.
+The top's levels check reads the slice's own run, so a top run must start
+only once the slice's run has ended, as `make signoff` does. A whole run
+of the top takes about two hours, most of it the timing audit (about 110
+minutes, both modes side by side), with drc (about 80 minutes) beside it.
