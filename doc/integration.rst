@@ -12,8 +12,7 @@ The header and copy links of the four egress pipes leave by the south edge, and 
 The block routes on M1 to M7, uses M8 and M9 for power alone, and takes its supply from a bump array on M9.
 Its ports, registers and behaviour are specified in Kittiwake-MRE Interface, and its design in Kittiwake-MRE Specification.
 
-The slice is signed off: its release run of sign-off ended SIGNOFF PASS (Release 1.0).
-The top is not signed off. Its last release run passed every check but one, the comparison of its power figure with the recorded one, which had been recorded without the slices' own power; the figure has been recorded again, and a further release run of the top has not been made (Release 1.0).
+Both levels are signed off: the slice's release run of sign-off and the top's third release run, started once the slice's run had ended, ended SIGNOFF PASS (Release 1.0).
 
 Hand-off views
 --------------

@@ -250,6 +250,18 @@ figures use ideal clocks. Each record gives the paths, causes and fixes.
      - 
      - 
      - Release 1.0
+   * - top release run, third
+     - ``mre_top``
+     - 20
+     - sign-off with ``--release``: SIGNOFF PASS, 30 checks
+     - 40,351
+     - +41.2
+     - 0
+     - +5.8
+     - 0
+     - 0 (drc, 404 of 2,016 windows)
+     - 195,479 um2
+     - Release 1.0
 
 Residence per level change (R2): the VTEP round trip took a sixth cycle
 (Top, first routed layout), and one-copy packets now start every 1.151 cycles
@@ -310,5 +322,6 @@ release runs: the first failed levels, having started before the slice's
 run had ended, and record, on four audit figures never recorded; the
 second passed 29 checks and failed record on the power figure alone,
 which had been recorded without the slices' own power. Runs of their own
-then recorded the audit figures and recorded the power again, and a third
-release run of the top has not been made (Release 1.0).
+then recorded the audit figures and recorded the power again, and the
+third release run of the top ended SIGNOFF PASS with all 30 checks
+passed (Release 1.0).

@@ -3,9 +3,9 @@ Release 1.0
 
 This record covers the release build: both levels rebuilt from an empty
 build folder, ``signoff run --release`` at each level, and the project's
-target scripts on the same layouts. The slice is signed off; the top is
-not, since its last release run failed the comparison of one recorded
-figure. The record also gives the fault in global routing that made the
+target scripts on the same layouts. Both levels are signed off: the
+slice's release run and the top's third release run ended SIGNOFF PASS.
+The record also gives the fault in global routing that made the
 layouts of "Closure, first round" differ from a clean checkout's build,
 since that fault decided which layouts could be released.
 
@@ -204,10 +204,46 @@ a drop of 1.601% on VDD and 1.471% on VSS against 2%.
 
 A run with ``--only power --record`` (its own output folder, with the
 slice's run in place, 5 minutes) then wrote 239.352 mW to
-``runs/signoff.csv``. A third release run of the top, which would compare
-against it, needs about two hours and was not run, since it could not end
-inside the time left for this release. The top is therefore not signed
-off for 1.0.
+``runs/signoff.csv``.
+
+The third release run of the top started once the slice's release run had
+long ended, on the same build (final DEFs unchanged, SHA-256 as above),
+with ``-j 8`` and its own output folder, and nothing held. It ended
+SIGNOFF PASS after 1 hour 42 minutes, with all 30 checks that apply
+passed and ``release`` true in its report:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 196 s
+         setup/func/SS 0.041169 ns (at least 0), u_table_writer.staging[55]$_DFFE_PP_/QN to u_slice3/tbl_data[55]
+         hold/func/FF 0.005835 ns (at least 0), u_vtep_xbar.rsp_data[210]$_DFFE_PP_/QN to u_vtep_xbar.rsp_data[247]$_DFFE_PP_/SI
+         setup/shift/SS 0.38798 ns (at least 0), u_register_port.held_wdata[14]$_DFFE_PP_/QN to u_register_port.access_wdata[14]$_DFFE_PP_/D
+   PASS  power        4 of 4 items passed, 755 s
+         total 239.4 mW on the run test=workload, mode func, corner TT
+         note: each mre_slice counts with the 47.42 mW of its own run
+   PASS  ir           2 of 2 items passed, 1300 s
+         drop/VDD 1.601 % (at most 2), 11.2 mV at u_vtep_xbar.gen_bank[2].gen_vtep.u_sram.u_macro (237.59, 273.888)
+         drop/VSS 1.471 % (at most 2), 10.3 mV at u_vtep_xbar.gen_bank[1].gen_vtep.u_sram.u_macro (216.53, 273.504)
+   PASS  drc          3 of 3 items passed, 4342 s
+         deck ran 258 rules; markers in .../drc/violations.txt (drc_violations 0)
+         note: the deck ran on 404 of the die's 2016 windows; --seed draws others
+   PASS  exceptions   3 of 3 items passed, 6223 s
+   PASS  clocks       16 of 16 items passed, 6223 s
+         slew/func/TT 26.386 ps (at most 60), u_table_writer.staging[84]$_DFFE_PP_/CLK; 0 of 4889 pins over
+   PASS  constrained  19 of 19 items passed, 6225 s
+   PASS  sdc          23 of 23 items passed, 6236 s
+   PASS  levels       1 of 1 items passed, 0 s
+         build/signoff/mre_slice/report.json says PASS
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   figures: ... power_mw=239.35 period_ns=0.69 setup_slack_ns=0.041169 hold_slack_ns=0.005835 timed_endpoints=37962 exceptions=10 excepted_endpoints=348 max_delays_ns=0.69 context_cycles=23.02
+   SIGNOFF PASS mre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal the second run's: setup +41.2 ps at SS, hold +5.8 ps at
+FF, power 239.35 mW, drop 1.601% on VDD and 1.471% on VSS. The timing
+audit took 104 minutes, with drc (72 minutes) and the rest beside it, and
+``make signoff`` on a clean checkout ran beside this run with
+``SIGNOFF_THREADS=6`` (What was not run).
 
 Project checks
 --------------
@@ -265,8 +301,8 @@ layout at 1x:
      - 1.746%
      - 1.471%
 
-Sign-off's top figures are those of the second release run, which counts
-the slices with their own run's power (see Sign-off). The slice's map
+Sign-off's top figures are those of the second and third release runs,
+which count the slices with their own run's power (see Sign-off). The slice's map
 agrees with sign-off within 0.02 points. The top's map reads 0.03 points
 more on VDD and 0.28 more on VSS, with its VSS worst at
 ``u_slice0``, where sign-off's worst lies at a VTEP bank, as in "Closure,
@@ -323,10 +359,6 @@ has the SHA-256 given above.
 
 What was not run
 ----------------
-
-A third release run of the top, against the power figure recorded again,
-was not run. Until one ends SIGNOFF PASS, the top is not signed off, and
-it must start only after the slice's own run has ended.
 
 ``make signoff`` was not run as one command. Its steps were run one at a
 time from the empty build folder: the two views targets and the pictures,

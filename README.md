@@ -12,15 +12,11 @@ hardened once and placed four times, with 40 SRAM macros in all.
 
 ![The routed top level: four slices along the south edge, the eight banks in the north band](doc/images/mre_top_routed.png)
 
-The slice is signed off: `signoff run --release` on the release layout
-ended SIGNOFF PASS. The top is **not signed off**. Its last release run
-passed 29 of its 30 checks, among them the timing audit, drc, ir, slack
-and levels, and failed only its record check: the recorded power of the
-top (49.7 mW) had been written by a run that did not count the slices' own
-power, and the run measured 239.35 mW with it. The power figure has been
-recorded again, and the release run of the top that would compare against
-it has not been made. Flat timing across both levels, the drop maps and
-every other project check pass on the same layouts (Release 1.0).
+Both levels are signed off: `signoff run --release` on the release
+layouts ended SIGNOFF PASS at the slice (29 checks) and at the top (30
+checks, the third release run of the top, after the slice's run had
+ended). Flat timing across both levels, the drop maps and every other
+project check pass on the same layouts (Release 1.0).
 
 ## Targets and results
 
@@ -32,9 +28,9 @@ runs named. Each run is recorded in `runs/` under the title given.
 |---|---|---|---|
 | Clock | 1.45 GHz (690 ps) at SS | met at both levels and flat | Release 1.0 |
 | Setup and hold, slice | met at SS with OCV, hold also at FF, every mode | sign-off: setup +31.3 ps (SS), hold +6.4 ps (FF), func and shift; clock slew 33.5 ps at TT (limit 60) | Release 1.0 (`signoff run --release`, slice) |
-| Setup and hold, top | met at SS with OCV, hold also at FF, every mode | sign-off: setup +41.2 ps (SS), hold +5.8 ps (FF), func and shift, slices by their timing models; the layout flow keeps 60 ps more on the link inputs | Release 1.0 (second release run of the top) |
+| Setup and hold, top | met at SS with OCV, hold also at FF, every mode | sign-off: setup +41.2 ps (SS), hold +5.8 ps (FF), func and shift, slices by their timing models; the layout flow keeps 60 ps more on the link inputs | Release 1.0 (third release run of the top) |
 | Flat timing, top with four slice netlists | met at SS and FF, both modes | func: setup +11.8 ps (SS), hold +5.8 ps (FF); shift: setup +381.5 ps, hold +5.8 ps | Release 1.0 (`make flat-timing`) |
-| Static IR drop | 3% at 1.25 times peak; at 1x 2.0% top and 0.4% slice | sign-off at 1x: top 1.60% VDD and 1.47% VSS, slice 0.366% VDD and 0.378% VSS; project maps at 1.25x: top 2.04% and 2.18%, slice 0.47% and 0.45%, bumps to a slice cell at most 2.51% and 2.63% | Release 1.0 (release runs, the top's second; `make ir-maps`) |
+| Static IR drop | 3% at 1.25 times peak; at 1x 2.0% top and 0.4% slice | sign-off at 1x: top 1.60% VDD and 1.47% VSS, slice 0.366% VDD and 0.378% VSS; project maps at 1.25x: top 2.04% and 2.18%, slice 0.47% and 0.45%, bumps to a slice cell at most 2.51% and 2.63% | Release 1.0 (release runs, the top's third; `make ir-maps`) |
 | SLVT share | at most 32% of cells | slice 5.7%, top 15.8%, whole design 7.4% of 237,743 (final netlists) | Release 1.0 (`make slvt-share`) |
 | Outline | slice at most 33,700 um2, top at most 195,480 um2 | slice 150.012 x 212.22 um (31,836 um2), top 625.212 x 312.66 um (195,479 um2) | Release 1.0 (sign-off goals) |
 | Partition grid | continuous with the top's straps in every placement | every M5 and M6 strap continued in all four placements; sign-off's grid check passes at both levels | Release 1.0 (`make mre_top-grid-check`, sign-off grid) |
@@ -62,7 +58,12 @@ progress and failed levels, which passed in a run of its own once the
 slice's run had ended, and record, on four timing-audit figures that had
 never been recorded. The second release run, after those were recorded,
 passed 29 checks (timing audit in 118 minutes, 15 of them held, drc, ir at 1.60% and 1.47%,
-levels) and failed record on power alone, as above. The figures of both
+levels) and failed record on power alone: the recorded power of the top
+(49.7 mW) had been written by a run that did not count the slices' own
+power, and the run measured 239.35 mW with it. Once the power had been
+recorded again, the third release run ended SIGNOFF PASS with all 30
+checks passed in 1 hour 42 minutes (timing audit 104 minutes, drc 72),
+with the second run's figures. The figures of both
 levels are in `runs/signoff.csv`. `signoff/pending` lists no sign-off item;
 its one row is read by the project's placement-stage slack check, since the
 slice's placement, before timing repair and with its 70 ps port margins,
@@ -71,9 +72,6 @@ misses by 178.5 ps (the routed slice meets timing).
 What stays open, or was not done, is listed here and in the run record
 (Release 1.0, What was not run):
 
-- A release run of the top against the power figure recorded again. It
-  takes about two hours, the slice's run must have ended before it
-  starts, and it was not run.
 - `make signoff` was not run as one command. Its steps were run one by one
   from the empty build folder, with `signoff run --release` at each level
   in place of its plain sign-off runs and the two levels side by side.
@@ -130,8 +128,9 @@ The test command is `make ci`, which `.ci/run` calls.
 ## Release 1.0
 
 Release 1.0 is built from an empty build folder at commit `4354545`, whose
-flow inputs the release commit leaves unchanged. It is **not signed off**,
-since the top is not (see above).
+flow inputs the release commit leaves unchanged. It is signed off at both
+levels: the slice's release run and the top's third release run ended
+SIGNOFF PASS (see above).
 `make targets` passed on the same layouts, and `make mre_slice-handoff`
 and `make mre_top-handoff` build every hand-off view from them, with a
 manifest of each file's SHA-256 (Kittiwake-MRE Integration). The run
