@@ -262,6 +262,18 @@ figures use ideal clocks. Each record gives the paths, causes and fixes.
      - 0 (drc, 404 of 2,016 windows)
      - 195,479 um2
      - Release 1.0
+   * - ``make signoff``, clean checkout
+     - both
+     - 20
+     - rebuilt to GDS and views, plain sign-off runs: SIGNOFF PASS at both levels; ``make targets`` passed
+     - 49,348 and 40,351
+     - +31.3 and +41.2
+     - 0
+     - +6.4 and +5.8
+     - 0
+     - 0 (drc, sampled windows)
+     - 31,836 and 195,479 um2
+     - Release 1.0
 
 Residence per level change (R2): the VTEP round trip took a sixth cycle
 (Top, first routed layout), and one-copy packets now start every 1.151 cycles
@@ -324,4 +336,6 @@ second passed 29 checks and failed record on the power figure alone,
 which had been recorded without the slices' own power. Runs of their own
 then recorded the audit figures and recorded the power again, and the
 third release run of the top ended SIGNOFF PASS with all 30 checks
-passed (Release 1.0).
+passed. ``make signoff`` on a fresh clone with an empty build folder then
+rebuilt both layouts byte-equal and ended SIGNOFF PASS at both levels, with
+every project check passed (Release 1.0).

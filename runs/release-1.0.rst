@@ -4,8 +4,9 @@ Release 1.0
 This record covers the release build: both levels rebuilt from an empty
 build folder, ``signoff run --release`` at each level, and the project's
 target scripts on the same layouts. Both levels are signed off: the
-slice's release run and the top's third release run ended SIGNOFF PASS.
-The record also gives the fault in global routing that made the
+slice's release run and the top's third release run ended SIGNOFF PASS,
+and ``make signoff`` on a clean checkout with an empty build folder
+passed at both levels and in every project check. The record also gives the fault in global routing that made the
 layouts of "Closure, first round" differ from a clean checkout's build,
 since that fault decided which layouts could be released.
 
@@ -243,7 +244,7 @@ Its figures equal the second run's: setup +41.2 ps at SS, hold +5.8 ps at
 FF, power 239.35 mW, drop 1.601% on VDD and 1.471% on VSS. The timing
 audit took 104 minutes, with drc (72 minutes) and the rest beside it, and
 ``make signoff`` on a clean checkout ran beside this run with
-``SIGNOFF_THREADS=6`` (What was not run).
+``SIGNOFF_THREADS=6`` (make signoff from a clean checkout).
 
 Project checks
 --------------
@@ -357,15 +358,45 @@ manifest, 14 files a level. The manifests give each file's size and
 SHA-256 and the commit of the checkout; the slice's DEF in its manifest
 has the SHA-256 given above.
 
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff SIGNOFF_THREADS=6`` ran as one command on a fresh clone of
+commit ``d2d6548``, whose flow inputs and scripts equal the release
+commit's, with no build folder, an empty HOME and only PATH, TMPDIR and
+TERM set. It ran beside the top's third release run and exited 0 after
+2 hours 50 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - ``make mre_slice-views``, ``make mre_top-views``, pictures
+     - 9 min
+     - final DEFs byte-equal to the release build's (SHA-256 ``91c47c37…`` and ``f752624b…``)
+   * - ``signoff run signoff/mre_slice.toml``
+     - 50 min
+     - SIGNOFF PASS, 28 passed; setup +31.3 ps, hold +6.4 ps, power 47.42 mW
+   * - ``signoff run signoff/mre_top.toml``
+     - 100 min
+     - SIGNOFF PASS, 29 passed; setup +41.2 ps, hold +5.8 ps, power 239.35 mW, levels and record passed
+   * - ``make targets``
+     - 10 min
+     - every check passed, with the figures of Project checks
+
+In the clone, which lies outside the project's own folder, both plain
+runs report the lock check as not applicable ("there is no
+../shared/lock, so nothing was compared"); the release runs, made in the
+project's folder, compared the lock and passed it (2 of 2 items at each
+level). The plain runs count one check fewer than the release runs for
+that reason alone.
+
 What was not run
 ----------------
 
-``make signoff`` was not run as one command. Its steps were run one at a
-time from the empty build folder: the two views targets and the pictures,
-then ``signoff run --release`` at each level in place of the recipe's plain
-runs (a release run runs every check that a plain one does), the two side
-by side rather than one after the other, and then ``make targets``. Most
-figures in ``runs/signoff.csv`` come from a run with ``--record`` on the
+Most figures in ``runs/signoff.csv`` come from a run with ``--record`` on the
 kept folder's rebuild, whose final DEFs equal the empty folder's; the
 release runs' record checks found the new build's figures within the
 check's limits of them, except the top's power, as described above. The

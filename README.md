@@ -72,9 +72,6 @@ misses by 178.5 ps (the routed slice meets timing).
 What stays open, or was not done, is listed here and in the run record
 (Release 1.0, What was not run):
 
-- `make signoff` was not run as one command. Its steps were run one by one
-  from the empty build folder, with `signoff run --release` at each level
-  in place of its plain sign-off runs and the two levels side by side.
 - Read flat, `u_slice1`'s registers see `core_clk` 43 ps after the top's,
   against 3 ps before to 9 ps after for the other slices, because the
   script that balances the slice clock pins only adds buffers. Flat timing
@@ -136,8 +133,10 @@ and `make mre_top-handoff` build every hand-off view from them, with a
 manifest of each file's SHA-256 (Kittiwake-MRE Integration). The run
 record (Release 1.0) gives each run with its figures.
 
-`make signoff` was not run as one command: its steps were run one at a
-time, with `signoff run --release` in place of its plain sign-off runs.
+`make signoff` then ran as one command on a fresh clone with an empty
+build folder and exited 0 in 2 hours 50 minutes: both layouts rebuilt
+byte-equal, SIGNOFF PASS at the slice and at the top, and every project
+check passed (Release 1.0, make signoff from a clean checkout).
 The top's levels check reads the slice's own run, so a top run must start
 only once the slice's run has ended, as `make signoff` does. A whole run
 of the top takes about two hours, most of it the timing audit (about 110
