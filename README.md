@@ -79,6 +79,10 @@ What stays open, or was not done, is listed here and in the run record
 - The top's drop map reads more on VSS than sign-off at 1x, with its worst
   at `u_slice0` where sign-off's lies elsewhere; the cause is not found, and
   the map errs on the safe side.
+- The drc check runs the deck on a drawn share of each level's windows
+  (71 of 352 at the slice, 404 of 2,016 at the top), not on the whole die.
+- The GDS holds no SRAM layout, since the kit ships none, so DRC and LVS
+  take each SRAM as its LEF pins (Kittiwake-MRE Integration, Memories).
 
 ## RTL freeze
 
