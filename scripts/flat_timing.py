@@ -18,6 +18,11 @@ CHECKS = {"max": "setup", "min": "hold"}
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 WORST_PATHS = 10
 
+# Each slice's mean register clock arrival must lie within this of the top
+# registers' mean at the slow corner, and the four slices within this of
+# each other (Kittiwake-MRE Integration, Balancing at the top).
+BALANCE_PS = 10.0
+
 NUMBER = r"(-?\d+(?:\.\d+)?|-?INF)"
 PATH_ROW = re.compile(r"^(\S+) \(([^)]*)\)\s+(\S+) \(([^)]*)\)\s+" + NUMBER + r"$")
 SLICE_MODEL = re.compile(r'\bcell\s*\(\s*"?mre_slice"?\s*\)')
@@ -44,7 +49,7 @@ def read_report(path):
         raise Unreadable(f"{path} has no end line, so the run stopped early")
 
     run = {"unmodelled": {}, "excluded": {}, "unannotated_drivers": [], "references": [], "spef": {},
-           "paths": {"max": [], "min": []}}
+           "paths": {"max": [], "min": []}, "clocks": {}, "clock_unread": []}
     section = None
     for line in lines:
         words = line.split()
@@ -62,6 +67,12 @@ def read_report(path):
             run["unannotated"] = int(words[1])
         elif words[0] == "unannotated_driver":
             run["unannotated_drivers"].append(" ".join(words[1:]))
+        elif words[0] == "clock_group" and len(words) == 6:
+            run["clocks"][words[1]] = (int(words[2]), *map(float, words[3:]))
+        elif words[0] == "clock_group" and len(words) == 3 and words[2] == "0":
+            run["clocks"][words[1]] = (0, 0.0, 0.0, 0.0)
+        elif words[0] == "clock_unread":
+            run["clock_unread"].append(words[1])
         elif words[0] == "reference" and len(words) == 3:
             run["references"].append(tuple(words[1:]))
         elif re.match(r"^worst slack (max|min) " + NUMBER + "$", line):
@@ -80,6 +91,8 @@ def read_report(path):
                                                   for figure in ("wns", "tns", "failing")]
     missing = [key for key in needed if key not in run]
     missing += [f"paths {side}" for side in CHECKS if not run["paths"][side]]
+    if "top" not in run["clocks"] or len(run["clocks"]) < 2:
+        missing.append("register clock arrivals")
     if missing:
         raise Unreadable(f"{path}: no {', '.join(missing)}")
     return run
@@ -102,6 +115,35 @@ def judge(run, top_spef_needed=True):
         reasons.append(f"{label} read no top SPEF")
     if len(run["spef"]) < 2:
         reasons.append(f"{label} read no slice SPEF")
+    reasons += judge_clocks(run)
+    return reasons
+
+
+def clock_offsets(run):
+    """{slice: mean register arrival less the top registers' mean} in ps."""
+    top = run["clocks"]["top"][1]
+    return {group: figures[1] - top for group, figures in sorted(run["clocks"].items()) if group != "top"}
+
+
+def judge_clocks(run):
+    label = f"{run['mode']} {run['corner']}"
+    reasons = []
+    if run["clock_unread"]:
+        reasons.append(f"{label} no core_clk arrival at {len(run['clock_unread'])} register clock pins")
+    empty = [group for group, figures in run["clocks"].items() if figures[0] == 0]
+    if empty:
+        reasons.append(f"{label} no core_clk registers in {', '.join(empty)}")
+        return reasons
+    if run["mode"] != "func" or run["corner"] != "slow":
+        return reasons
+    offsets = clock_offsets(run)
+    for group, offset in offsets.items():
+        if abs(offset) > BALANCE_PS:
+            reasons.append(f"{label} {group} registers {offset:+.1f} ps from the top's mean clock arrival "
+                           f"(at most {BALANCE_PS:.0f})")
+    spread = max(offsets.values()) - min(offsets.values())
+    if spread > BALANCE_PS:
+        reasons.append(f"{label} slice clock arrivals spread over {spread:.1f} ps (at most {BALANCE_PS:.0f})")
     return reasons
 
 
@@ -126,6 +168,18 @@ def summary(runs, seconds):
     for (mode, corner), run in runs.items():
         for driver in run["unannotated_drivers"][:10]:
             lines.append(f"unannotated in {mode} at the {corner} corner: {driver}")
+
+    lines += ["", "mean register clock arrival of core_clk, ps (from the top's mean)",
+              f"{'mode':6s} {'corner':6s} {'group':10s} {'registers':>9s} {'mean':>8s} {'offset':>7s} "
+              f"{'earliest':>8s} {'latest':>8s}"]
+    for (mode, corner), run in runs.items():
+        offsets = clock_offsets(run)
+        for group, (count, mean, earliest, latest) in sorted(run["clocks"].items()):
+            offset = f"{offsets[group]:+7.1f}" if group in offsets else f"{'':7s}"
+            lines.append(f"{mode:6s} {corner:6s} {group:10s} {count:9d} {mean:8.1f} {offset} "
+                         f"{earliest:8.1f} {latest:8.1f}")
+        spread = max(offsets.values()) - min(offsets.values())
+        lines.append(f"{mode:6s} {corner:6s} slices spread over {spread:.1f} ps")
 
     for (mode, corner), run in runs.items():
         for side, check in CHECKS.items():

@@ -92,3 +92,30 @@ def test_slice_timing_model_is_refused(tmp_path):
         capture_output=True, text=True)
     assert result.returncode == 2
     assert "holds a timing model of the slice" in result.stdout
+
+
+def test_balanced_slice_clocks_are_listed():
+    result = judge("flat_met.rpt")
+    assert "func   slow   u_slice1       12860    460.2    -1.9    448.7    473.3" in result.stdout
+    assert "func   slow   slices spread over 2.7 ps" in result.stdout
+
+
+def test_late_slice_clock_fails():
+    result = judge("flat_clock_late.rpt")
+    assert result.returncode == 1
+    last = result.stdout.splitlines()[-1]
+    assert "func slow u_slice1 registers +43.4 ps from the top's mean clock arrival (at most 10)" in last
+    assert "u_slice0" not in last
+    assert "func slow slice clock arrivals spread over 46.5 ps (at most 10)" in last
+
+
+def test_slice_without_registers_fails():
+    result = judge("flat_clock_empty.rpt")
+    assert result.returncode == 1
+    assert "func slow no core_clk registers in u_slice3" in result.stdout.splitlines()[-1]
+
+
+def test_fast_corner_clocks_are_not_judged():
+    result = judge("flat_unannotated.rpt")
+    assert "u_slice0 registers" not in result.stdout.splitlines()[-1]
+    assert "func   fast   slices spread over 16.6 ps" in result.stdout
