@@ -34,7 +34,8 @@ TOP_IR_LIMIT_PCT := 2.5
 
 # A source square is as wide as an M7 strap where it lands on a slice, and
 # at the top as wide as a pad bar, nine of them along each of a pad's five
-# north-south bars, where sign-off feeds the whole bar.
+# north-south bars, since the bump contacts the whole bar. Sign-off feeds
+# one square on each bar, which alone reads 11 to 14% more drop.
 
 # slice, fed only where the top's M7 straps land on its M6 pins
 mre_slice-ir: $(slice_final).def $(BUILD)/mre_top/placed.def
@@ -47,6 +48,11 @@ mre_slice-ir: $(slice_final).def $(BUILD)/mre_top/placed.def
 	  --sources $(BUILD)/ir/mre_slice_sources.toml --source-size 0.544 \
 	  --added-mw fakeram_256x128=$(KIT_SRAM_MW) --power-mw $(SLICE_PEAK_MW) \
 	  --limit-pct $(SLICE_IR_LIMIT_PCT) --out $(BUILD)/ir/mre_slice --pnr $(PNR) --threads $(CHECK_THREADS)
+
+# The solver draws a slice's current evenly from all its landing pins, and
+# sign-off's joins the pins into one node. So only this map sees how far
+# the VSS bumps lie from u_slice0's south-west and the VDD bumps from
+# u_slice3's south-east, and its worst lies there rather than at the banks.
 
 # top, fed at its bump pads, with each slice a macro drawing its peak power
 mre_top-ir: $(top_final).def $(BUILD)/mre_slice/views/mre_slice.lef
