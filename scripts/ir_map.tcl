@@ -18,7 +18,8 @@ if {$::env(IR_SPEF) ne ""} {
 
 # Layer resistances come from the kit's RC script. It gives M8 and M9
 # none, and the solver stops on a strap there, so they take the kit's
-# extraction rules' figures.
+# extraction rules' figures, 0.338 and 0.356 ohm per square. Sign-off
+# gives both M7's 0.401, which reads 12 to 14% more drop at the top.
 source $::env(IR_RC)
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
