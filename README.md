@@ -76,9 +76,22 @@ What stays open, or was not done, is listed here and in the run record
   against 3 ps before to 9 ps after for the other slices, because the
   script that balances the slice clock pins only adds buffers. Flat timing
   passes with it.
-- The top's drop map reads more on VSS than sign-off at 1x, with its worst
-  at `u_slice0` where sign-off's lies elsewhere; the cause is not found, and
-  the map errs on the safe side.
+- The top's drop map reads 1.746% on VSS at 1x against sign-off's 1.471%,
+  with its worst at `u_slice0` where sign-off's lies at the VTEP banks. The
+  map's solver draws each slice's current evenly from the slice's landing
+  pins, and sign-off's joins the pins into one node, so only the map sees
+  how far the south-west of `u_slice0` lies from the VSS bumps. Run with
+  sign-off's solver, sources, M8 and M9 resistances and power, the map
+  reads 1.640% on VDD and 1.524% on VSS, at the banks. The map keeps the
+  spread current, which errs on the safe side.
+- Beside most bump columns the top's grid has two M9 straps of each net,
+  not three: the grid generator drops the middle strap of each group, 1.2 um
+  from its neighbours, and leaves a VSS strap at x = 1.1 um and a VDD strap
+  at 621.1 um that no pad reaches. With the middle straps added to a copy of
+  the layout, the map reads 9% less drop and the run with sign-off's
+  settings 6% less. On the floorplan, a 4 um strap pitch with the groups
+  14.5 um from their column keeps three straps in every group but the VDD
+  one west of the first column, and keeps 1.6 um between the nets on M9.
 - The drc check runs the deck on a drawn share of each level's windows
   (71 of 352 at the slice, 404 of 2,016 at the top), not on the whole die.
 - The GDS holds no SRAM layout, since the kit ships none, so DRC and LVS
