@@ -413,6 +413,7 @@ M9 allows no shape wider than 2 um (rule M9.W.5), so the pads and straps are bui
 Each pad is five north-south bars crossed by five east-west bars, 3.55 um apart, and the bump contacts its five north-south bars.
 Beside every column run three M9 straps of each net at a 3 um pitch, centred 13.5 um west of the column for VDD and 13.5 um east of it for VSS.
 The east-west bars of a VDD pad run west over the three VDD straps, and those of a VSS pad run east over the three VSS straps, so each pad joins only its own net.
+In the routed top of Release 1.0 the grid generator left out the middle strap of each group, 1.2 um from its neighbours, and drew only the middle one of the VDD group west of the first column; it also drew a VSS strap at x = 1.1 um and a VDD strap at x = 621.1 um that no pad reaches.
 M8 straps of 2 um, each net every 12.5 um, cross the M9 straps and carry the current east and west to the M7 straps.
 
 Drop
@@ -426,6 +427,8 @@ The top fed at its pads, with the slices drawing their current at their landing 
 Both meet their limits.
 The project's drop maps at 1.25 times peak read 2.04% on VDD and 2.18% on VSS for the top and 0.47% and 0.45% for the slice (``make ir-maps``, Release 1.0).
 Their sum bounds the drop from a bump to any slice cell and is 2.51% on VDD and 2.63% on VSS, against 3%.
+The top's map draws each slice's current evenly from its landing pins, where sign-off joins a slice's pins into one node, so the map's worst lies at ``u_slice0`` on VSS, whose south-west is farthest from a VSS bump, and sign-off's at the VTEP banks.
+Run in sign-off's solver with sign-off's sources, M8 and M9 resistances and power, the map reads 1.640% on VDD and 1.524% on VSS at the workload, at the banks.
 
 Clocks
 ======
