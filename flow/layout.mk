@@ -57,7 +57,7 @@ $(call results,$(1))/5_2_route.odb: $(BUILD)/$(1)/drt.sum
 # ECO on the routed database for the last timing misses, then the fillers
 $(BUILD)/$(1)/eco.sum: $(call results,$(1))/5_2_route.odb FORCE
 	$$(call stamp,$$< flow/$(1)/config.mk constraints/$(1).sdc \
-	  $$(call layout_scripts,eco.tcl summary.tcl),$$(LAYOUT_DONT_USE) $$(pnr_flow_args) $$(PNR_ECO_HOLD_ARGS))
+	  $$(call layout_scripts,eco.tcl summary.tcl) $$($(1)_ECO_FILES),$$(LAYOUT_DONT_USE) $$(pnr_flow_args) $$(PNR_ECO_HOLD_ARGS))
 
 $(call results,$(1))/5_route.odb: $(BUILD)/$(1)/eco.sum
 	rm -f $(call results,$(1))/5_3_fillcell.odb $(call reports,$(1))/5_2_eco_summary.rpt $(call reports,$(1))/5_2_eco_drc.rpt

@@ -11,6 +11,9 @@ proc time_routed {} {
   }
   set ::clock_tree_built 1
   source $::env(LEVEL_SDC)
+  if {[env_var_exists_and_non_empty ECO_MARGIN_SDC]} {
+    source $::env(ECO_MARGIN_SDC)
+  }
   set_propagated_clock [all_clocks]
 }
 
@@ -37,30 +40,30 @@ set block [ord::get_db_block]
 set missed [misses $hold_margin]
 utl::info FLW 951 "$missed timing ends miss on the routed database"
 
-# A round's new wires move a few ends again, so up to three rounds are run.
-set round 0
-while {$missed && $round < 3} {
-  incr round
-  # what stands before the repair
-  set before {}
+# what stands before an edit: each cell's master and place, each net's pins
+proc snapshot {block} {
+  set cells {}
   foreach inst [$block getInsts] {
-    dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set cells $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
   set pins {}
+  set wired {}
   foreach net [$block getNets] {
     dict set pins $net [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    if {[$net getWire] ne "NULL"} {
+      lappend wired [$net getName]
+    }
   }
+  return [list $cells $pins $wired]
+}
 
-  # the last misses, with the logic left as it is
-  global_route -start_incremental
-  set_dont_use $::env(DONT_USE_CELLS)
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
-  repair_timing -hold -hold_margin $hold_margin {*}[env_var_or_empty ECO_HOLD_ARGS]
-
-  # Only new and resized cells may move in legalization.
+# Only new and resized cells may move in legalization, and nets whose pins
+# changed or moved are routed anew. Returns the number of changed cells.
+proc route_changes {block before} {
+  lassign $before cells pins wired
   foreach inst [$block getInsts] {
-    if {[dict exists $before $inst] && [$inst getPlacementStatus] eq "PLACED" &&
-        [lindex [dict get $before $inst] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $cells $inst] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $cells $inst] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -70,14 +73,13 @@ while {$missed && $round < 3} {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
       $inst setPlacementStatus PLACED
     }
-    if {![dict exists $before $inst] ||
-        [dict get $before $inst] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    if {![dict exists $cells $inst] ||
+        [dict get $cells $inst] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
       dict set changed $inst 1
     }
   }
   check_placement -verbose
 
-  # Nets whose pins changed or moved are routed anew.
   set rerouted 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -98,13 +100,66 @@ while {$missed && $round < 3} {
     }
   }
   utl::info FLW 952 "[dict size $changed] cells new or changed, $rerouted nets routed anew"
-  if {![dict size $changed]} {
-    global_route -end_incremental
+  global_route -end_incremental
+
+  # A resize that was tried and undone can still leave its nets without
+  # their detailed wires.
+  set lost 0
+  foreach name $wired {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+      incr lost
+    }
+  }
+  if {$lost} {
+    utl::info FLW 955 "$lost more nets lost their wires in the incremental route"
+  }
+  if {[dict size $changed] || $lost} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+    global_connect
+  }
+  return [expr {[dict size $changed] + $lost}]
+}
+
+# A level's own clock balancing against its hardened blocks, once more on
+# the routed wires. Its edits are routed and timed before it looks again.
+# The last pass only measures.
+if {[env_var_exists_and_non_empty ECO_BALANCE_TCL]} {
+  namespace eval slice_clocks {
+    variable stage routed
+  }
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    if {$pass == 3} {
+      set slice_clocks::moves_per_slice 0
+    }
+    set before [snapshot $block]
+    global_route -start_incremental
+    source $::env(ECO_BALANCE_TCL)
+    set changed [route_changes $block $before]
+    time_routed
+    if {!$changed} {
+      break
+    }
+    write_summary 5_2_balance
+  }
+  set missed [misses $hold_margin]
+  utl::info FLW 954 "$missed timing ends miss after the clock balancing"
+}
+
+# A round's new wires move a few ends again, so up to three rounds are run.
+set round 0
+while {$missed && $round < 3} {
+  incr round
+  set before [snapshot $block]
+
+  # the last misses, with the logic left as it is
+  global_route -start_incremental
+  set_dont_use $::env(DONT_USE_CELLS)
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+  repair_timing -hold -hold_margin $hold_margin {*}[env_var_or_empty ECO_HOLD_ARGS]
+  if {![route_changes $block $before]} {
     break
   }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
-  global_connect
 
   time_routed
   write_summary 5_2_eco
