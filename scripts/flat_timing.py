@@ -91,7 +91,7 @@ def read_report(path):
                                                   for figure in ("wns", "tns", "failing")]
     missing = [key for key in needed if key not in run]
     missing += [f"paths {side}" for side in CHECKS if not run["paths"][side]]
-    if "top" not in run["clocks"] or len(run["clocks"]) < 2:
+    if run.get("mode") == "func" and ("top" not in run["clocks"] or len(run["clocks"]) < 2):
         missing.append("register clock arrivals")
     if missing:
         raise Unreadable(f"{path}: no {', '.join(missing)}")
@@ -128,6 +128,8 @@ def clock_offsets(run):
 def judge_clocks(run):
     label = f"{run['mode']} {run['corner']}"
     reasons = []
+    if run["mode"] != "func":
+        return reasons
     if run["clock_unread"]:
         reasons.append(f"{label} no core_clk arrival at {len(run['clock_unread'])} register clock pins")
     empty = [group for group, figures in run["clocks"].items() if figures[0] == 0]
@@ -173,6 +175,8 @@ def summary(runs, seconds):
               f"{'mode':6s} {'corner':6s} {'group':10s} {'registers':>9s} {'mean':>8s} {'offset':>7s} "
               f"{'earliest':>8s} {'latest':>8s}"]
     for (mode, corner), run in runs.items():
+        if mode != "func" or "top" not in run["clocks"]:
+            continue
         offsets = clock_offsets(run)
         for group, (count, mean, earliest, latest) in sorted(run["clocks"].items()):
             offset = f"{offsets[group]:+7.1f}" if group in offsets else f"{'':7s}"
@@ -299,7 +303,7 @@ def main():
     if reasons:
         print("FAIL: " + "; ".join(reasons))
         return 1
-    print(f"PASS: setup and hold met and every driver annotated, {len(runs)} runs")
+    print(f"PASS: setup and hold met, every driver annotated and the slice clocks balanced, {len(runs)} runs")
     return 0
 
 

@@ -138,36 +138,40 @@ foreach name [array names ::clock_arrival::chosen] {
 
 # Mean rising core_clk arrival at the registers of the top and of each
 # slice, each taken midway between its early and late value. Clock gates
-# and SRAMs are no register sinks of the tree.
-set groups [dict create top {}]
-foreach slice $slices {
-  dict set groups [get_full_name $slice] {}
-}
-foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
-  set cell [$pin instance]
-  if {[get_property $cell is_macro] || [regexp {^ICG} [get_property $cell ref_name]]} {
-    continue
+# and SRAMs are no register sinks of the tree. The shift mode's case
+# analysis stops the clock at the gated registers in the timer, so the
+# arrivals are read in the functional mode alone.
+if {$::env(FLAT_MODE) eq "func"} {
+  set groups [dict create top {}]
+  foreach slice $slices {
+    dict set groups [get_full_name $slice] {}
   }
-  with_output_to_variable text [list report_arrival -digits 3 $pin]
-  if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-    puts $out "clock_unread [get_full_name $pin]"
-    continue
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro] || [regexp {^ICG} [get_property $cell ref_name]]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+      puts $out "clock_unread [get_full_name $pin]"
+      continue
+    }
+    set name [get_full_name $pin]
+    set group [level_of $name $slices]
+    if {$group eq "slice"} {
+      set group [lindex [split $name /] 0]
+    }
+    dict lappend groups $group [expr {($early + $late) / 2}]
   }
-  set name [get_full_name $pin]
-  set group [level_of $name $slices]
-  if {$group eq "slice"} {
-    set group [lindex [split $name /] 0]
+  dict for {group times} $groups {
+    if {![llength $times]} {
+      puts $out "clock_group $group 0"
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $out [format "clock_group %s %d %.3f %.3f %.3f" $group [llength $times] $mean \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
-  dict lappend groups $group [expr {($early + $late) / 2}]
-}
-dict for {group times} $groups {
-  if {![llength $times]} {
-    puts $out "clock_group $group 0"
-    continue
-  }
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  puts $out [format "clock_group %s %d %.3f %.3f %.3f" $group [llength $times] $mean \
-    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
 # slack, for setup (max) and hold (min)
