@@ -93,9 +93,11 @@ export LEVEL_SDC = $(REPO_DIR)/constraints/mre_top.sdc
 # far more than the slices' drop fix is worth at the top.
 export CLOCK_CELLS_UNDER_STRAPS = 0
 
-# Each slice's clock pin is then delayed until the slice's registers meet
-# the top's on average, by the insertion delay that its timing model gives.
+# Each slice's clock is then brought to the top registers' mean arrival,
+# by the insertion delay that its timing model gives, after the tree and
+# again on the routed wires.
 export CTS_BALANCE_TCL = $(TOP_DIR)/slice_clocks.tcl
+export ECO_BALANCE_TCL = $(TOP_DIR)/slice_clocks.tcl
 export SLICE_SLOW_LIB
 export SKIP_REPORT_METRICS = 1
 
@@ -103,6 +105,10 @@ export SKIP_REPORT_METRICS = 1
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
+
+# the routed top's repair keeps more setup on the paths into the slices'
+# north link pins, which read worse flat than with the slice's model
+export ECO_MARGIN_SDC = $(TOP_DIR)/eco_margins.sdc
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_pre.tcl
