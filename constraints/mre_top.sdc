@@ -103,6 +103,18 @@ set_max_delay 690 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # the synchronizers are the hold check of the raw resets
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
+# In the flow only, the reset wire to each slice is held to 390 ps. The
+# slice's model checks its reset pin against the slice's clock pin, which
+# leaves out the slice's own clock insertion delay of up to 300 ps, while
+# the bound above ignores clock latency. Read flat, the wire then has 300 ps
+# less than the model shows.
+if {$mode eq "flow"} {
+  set slice_resets [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == mre_slice" *] -filter "name == core_rst_n"]
+  if {[llength $slice_resets]} {
+    set_max_delay 390 -ignore_clock_latency -from [get_ports core_rst_n] -to $slice_resets
+  }
+}
+
 # In the flow only: scan_en changes between shift and capture and then holds
 # for a whole 10 ns shift cycle, 14 core_clk periods, before the next edge.
 if {$mode eq "flow"} {
