@@ -75,7 +75,8 @@
       "+test=table_writes",
       "+test=drain",
       "+test=core_reset",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=vtep_rows"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2890,6 +2890,50 @@ module mre_tb;
       end
     endtask
 
+    // Rows whose numbers differ in one bit, and the same rows in every bank, each hold a tunnel of
+    // their own. Each row is written before the rows that could overwrite it through a wrong bank or
+    // row decode, so that every tunnel is looked up in the row it was written to.
+    static task automatic test_vtep_rows();
+      bit [31:0] sources [$];
+      bit [7:0] rows [18];
+      bit [23:0] vni;
+      int bank;
+      int salt;
+      start_up();
+      disp_write(0, 8'h00);
+      segment_write(0, 64'h0, ~64'h0, 24'h0E0E00);
+      segment_write(1, 64'h0, ~64'h0, 24'h0E0E01);
+      node_write(ALL, 12, member(1'b1, 1'b0, 4, 21'h00412), 29'b0, 29'b0, 29'b0, 0, 1'b1);
+      vni = 24'h0E0001;
+      vni_insert(ALL, vni, 16'h0E01, 12, 1'b1);
+
+      // walking ones with the banks ascending, walking zeros with the banks descending
+      rows[0] = 8'h00;
+      rows[9] = 8'hFF;
+      for (int b = 0; b < 8; b++) begin
+        rows[1 + b] = 8'(1 << b);
+        rows[10 + b] = ~8'(1 << b);
+      end
+      salt = 0;
+      for (int r = 0; r < 18; r++) begin
+        for (int i = 0; i < 4; i++) begin
+          bank = (r < 9) ? i : 3 - i;
+          salt++;
+          sources.push_back(tunnel_source(bank, rows[r], 0, 500 + salt));
+          vtep_insert(sources[$], 1);
+        end
+      end
+
+      set_traffic(100, 100);
+      foreach (sources[i]) begin
+        send(i % 4, make_flow(vni, sources[i]));
+      end
+      drain();
+      for (int k = 0; k < 4; k++) begin
+        check_counters(k, COUNT_ACCEPTED, COUNT_COPIES);
+      end
+    endtask
+
   endclass
 
   // clocks
@@ -3149,6 +3193,7 @@ module mre_tb;
       "drain": bench::test_drain();
       "core_reset": bench::test_core_reset();
       "reg_reset": bench::test_reg_reset();
+      "vtep_rows": bench::test_vtep_rows();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::finish_run();
