@@ -64,7 +64,8 @@
       "+test=table_writes",
       "+test=drain",
       "+test=core_reset",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=upper_nodes"
     ],
     "instance": "dut.u_slice0"
   },

@@ -76,7 +76,8 @@
       "+test=drain",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=vtep_rows"
+      "+test=vtep_rows",
+      "+test=upper_nodes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2934,6 +2934,48 @@ module mre_tb;
       end
     endtask
 
+    // Lists in the upper half of the node table, started from every context of every slice. Each
+    // upper node has a twin 256 below it with other members, so a lost bit 8 changes the copies.
+    static task automatic test_upper_nodes();
+      bit [31:0] source;
+      bit [23:0] vnis [3];
+      int heads [3];
+      start_up();
+      disp_write(0, 8'h00);
+      segment_write(0, 64'h0, ~64'h0, 24'h0F0F00);
+      segment_write(3, 64'h0, ~64'h0, 24'h0F0F03);
+      source = tunnel_source(3, 33, 0, 9);
+      vtep_insert(source, 3);
+
+      node_write(ALL, 300, member(1'b1, 1'b0, 5, 21'h12C05), 29'b0, 29'b0, 29'b0, 301, 1'b0);
+      node_write(ALL, 301, 29'b0, member(1'b1, 1'b0, 6, 21'h12D06), 29'b0, 29'b0, 0, 1'b1);
+      node_write(ALL, 44, member(1'b1, 1'b0, 40, 21'h02C28), 29'b0, 29'b0, 29'b0, 45, 1'b0);
+      node_write(ALL, 45, 29'b0, member(1'b1, 1'b0, 41, 21'h02D29), 29'b0, 29'b0, 0, 1'b1);
+      node_write(ALL, 46, member(1'b1, 1'b0, 7, 21'h02E07), 29'b0, 29'b0, member(1'b1, 1'b0, 8, 21'h02E08),
+                 302, 1'b0);
+      node_write(ALL, 302, 29'b0, 29'b0, member(1'b1, 1'b0, 9, 21'h12E09), 29'b0, 0, 1'b1);
+      node_write(ALL, 511, member(1'b1, 1'b0, 10, 21'h1FF0A), member(1'b1, 1'b0, 11, 21'h1FF0B), 29'b0,
+                 29'b0, 300, 1'b0);
+      node_write(ALL, 255, 29'b0, 29'b0, 29'b0, member(1'b1, 1'b0, 42, 21'h0FF2A), 44, 1'b0);
+      heads = '{300, 46, 511};
+      vnis = '{24'h0F0001, 24'h0F0002, 24'h0F0003};
+      for (int v = 0; v < 3; v++) begin
+        vni_insert(ALL, vnis[v], 16'(16'h0F01 + v), heads[v], 1'b1);
+      end
+
+      // three rounds of the context ring, each context seeing each list
+      set_traffic(100, 100);
+      for (int i = 0; i < 3 * contexts; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          send(k, make_flow(vnis[i % 3], source));
+        end
+      end
+      drain();
+      for (int k = 0; k < 4; k++) begin
+        check_counters(k, 0, 7);
+      end
+    endtask
+
   endclass
 
   // clocks
@@ -3194,6 +3236,7 @@ module mre_tb;
       "core_reset": bench::test_core_reset();
       "reg_reset": bench::test_reg_reset();
       "vtep_rows": bench::test_vtep_rows();
+      "upper_nodes": bench::test_upper_nodes();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::finish_run();
