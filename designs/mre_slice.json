@@ -65,7 +65,8 @@
       "+test=drain",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=upper_nodes"
+      "+test=upper_nodes",
+      "+test=segment_queue"
     ],
     "instance": "dut.u_slice0"
   },

@@ -77,7 +77,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=vtep_rows",
-      "+test=upper_nodes"
+      "+test=upper_nodes",
+      "+test=segment_queue"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2976,6 +2976,32 @@ module mre_tb;
       end
     endtask
 
+    // Tunnels on four VTEP banks and their segments on four rows of segment bank 0, which serves each
+    // slice one cycle in four, so the segment request queues fill and shift. The segments are 128 and
+    // above, and the segments 128 below them hold other labels.
+    static task automatic test_segment_queue();
+      bit [31:0] sources [4];
+      int segment;
+      start_up();
+      load_spread(1'b0);
+      for (int k = 0; k < 4; k++) begin
+        segment = 128 + 4 * (8 + 3 * k);
+        segment_write(segment, 64'h0, ~64'h0, 24'(24'h0A0100 + k));
+        segment_write(segment - 128, 64'h0, ~64'h0, 24'(24'h0A0000 + k));
+        sources[k] = tunnel_source(k, 150 + 7 * k, 0, 80 + k);
+        vtep_insert(sources[k], segment);
+        auto_flows[k].delete();
+        auto_flows[k].push_back(make_flow(spread_vni[k % 2], sources[k]));
+      end
+      set_traffic(100, 100);
+      source_auto = 4'b1111;
+      wait_cycles(400);
+      drain();
+      for (int k = 0; k < 4; k++) begin
+        check_counters(k, COUNT_ACCEPTED, COUNT_COPIES);
+      end
+    endtask
+
   endclass
 
   // clocks
@@ -3237,6 +3263,7 @@ module mre_tb;
       "reg_reset": bench::test_reg_reset();
       "vtep_rows": bench::test_vtep_rows();
       "upper_nodes": bench::test_upper_nodes();
+      "segment_queue": bench::test_segment_queue();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::finish_run();
