@@ -60,13 +60,11 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=errors",
+      "+test=errors +then=upper_nodes,segment_queue",
       "+test=table_writes",
       "+test=drain",
       "+test=core_reset",
-      "+test=reg_reset",
-      "+test=upper_nodes",
-      "+test=segment_queue"
+      "+test=reg_reset"
     ],
     "instance": "dut.u_slice0"
   },

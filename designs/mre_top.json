@@ -71,14 +71,11 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=errors",
+      "+test=errors +then=vtep_rows,upper_nodes,segment_queue",
       "+test=table_writes",
       "+test=drain",
       "+test=core_reset",
-      "+test=reg_reset",
-      "+test=vtep_rows",
-      "+test=upper_nodes",
-      "+test=segment_queue"
+      "+test=reg_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -133,6 +133,7 @@ module mre_tb;
 
   // run state
   string test_name = "workload";
+  string more_tests = "";
   int seed = 1;
   int errors = 0;
   bit judging = 1'b0;
@@ -3002,6 +3003,40 @@ module mre_tb;
       end
     endtask
 
+    static task automatic run_test(string name);
+      case (name)
+        "workload": bench::test_workload();
+        "latency": bench::test_latency();
+        "one_copy": bench::test_one_copy();
+        "flood_all": bench::test_flood_all();
+        "random": bench::test_random();
+        "errors": bench::test_errors();
+        "table_writes": bench::test_table_writes();
+        "drain": bench::test_drain();
+        "core_reset": bench::test_core_reset();
+        "reg_reset": bench::test_reg_reset();
+        "vtep_rows": bench::test_vtep_rows();
+        "upper_nodes": bench::test_upper_nodes();
+        "segment_queue": bench::test_segment_queue();
+        default: bench::fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
+    // The bench allows twelve runs, so one run can take more tests, each after a core reset. The
+    // tables and the staging words are kept through the reset, and the model keeps them too.
+    static task automatic run_more(string list);
+      int first;
+      first = 0;
+      for (int i = 0; i <= list.len(); i++) begin
+        if (i == list.len() || list[i] == ",") begin
+          test_name = list.substr(first, i - 1);
+          first = i + 1;
+          core_reset_pulse(4);
+          run_test(test_name);
+        end
+      end
+    endtask
+
   endclass
 
   // clocks
@@ -3250,22 +3285,10 @@ module mre_tb;
         bench::fail("bench: the vtep hash inverse is wrong");
       end
     end
-    case (test_name)
-      "workload": bench::test_workload();
-      "latency": bench::test_latency();
-      "one_copy": bench::test_one_copy();
-      "flood_all": bench::test_flood_all();
-      "random": bench::test_random();
-      "errors": bench::test_errors();
-      "table_writes": bench::test_table_writes();
-      "drain": bench::test_drain();
-      "core_reset": bench::test_core_reset();
-      "reg_reset": bench::test_reg_reset();
-      "vtep_rows": bench::test_vtep_rows();
-      "upper_nodes": bench::test_upper_nodes();
-      "segment_queue": bench::test_segment_queue();
-      default: bench::fail($sformatf("unknown test %s", test_name));
-    endcase
+    bench::run_test(test_name);
+    if ($value$plusargs("then=%s", more_tests)) begin
+      bench::run_more(more_tests);
+    end
     bench::finish_run();
   end
 
