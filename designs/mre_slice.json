@@ -60,7 +60,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=errors",
+      "+test=errors +then=upper_nodes,segment_queue",
       "+test=table_writes",
       "+test=drain",
       "+test=core_reset",

@@ -133,6 +133,7 @@ module mre_tb;
 
   // run state
   string test_name = "workload";
+  string more_tests = "";
   int seed = 1;
   int errors = 0;
   bit judging = 1'b0;
@@ -2890,6 +2891,152 @@ module mre_tb;
       end
     endtask
 
+    // Rows whose numbers differ in one bit, and the same rows in every bank, each hold a tunnel of
+    // their own. Each row is written before the rows that could overwrite it through a wrong bank or
+    // row decode, so that every tunnel is looked up in the row it was written to.
+    static task automatic test_vtep_rows();
+      bit [31:0] sources [$];
+      bit [7:0] rows [18];
+      bit [23:0] vni;
+      int bank;
+      int salt;
+      start_up();
+      disp_write(0, 8'h00);
+      segment_write(0, 64'h0, ~64'h0, 24'h0E0E00);
+      segment_write(1, 64'h0, ~64'h0, 24'h0E0E01);
+      node_write(ALL, 12, member(1'b1, 1'b0, 4, 21'h00412), 29'b0, 29'b0, 29'b0, 0, 1'b1);
+      vni = 24'h0E0001;
+      vni_insert(ALL, vni, 16'h0E01, 12, 1'b1);
+
+      // walking ones with the banks ascending, walking zeros with the banks descending
+      rows[0] = 8'h00;
+      rows[9] = 8'hFF;
+      for (int b = 0; b < 8; b++) begin
+        rows[1 + b] = 8'(1 << b);
+        rows[10 + b] = ~8'(1 << b);
+      end
+      salt = 0;
+      for (int r = 0; r < 18; r++) begin
+        for (int i = 0; i < 4; i++) begin
+          bank = (r < 9) ? i : 3 - i;
+          salt++;
+          sources.push_back(tunnel_source(bank, rows[r], 0, 500 + salt));
+          vtep_insert(sources[$], 1);
+        end
+      end
+
+      set_traffic(100, 100);
+      foreach (sources[i]) begin
+        send(i % 4, make_flow(vni, sources[i]));
+      end
+      drain();
+      for (int k = 0; k < 4; k++) begin
+        check_counters(k, COUNT_ACCEPTED, COUNT_COPIES);
+      end
+    endtask
+
+    // Lists in the upper half of the node table, started from every context of every slice. Each
+    // upper node has a twin 256 below it with other members, so a lost bit 8 changes the copies.
+    static task automatic test_upper_nodes();
+      bit [31:0] source;
+      bit [23:0] vnis [3];
+      int heads [3];
+      start_up();
+      disp_write(0, 8'h00);
+      segment_write(0, 64'h0, ~64'h0, 24'h0F0F00);
+      segment_write(3, 64'h0, ~64'h0, 24'h0F0F03);
+      source = tunnel_source(3, 33, 0, 9);
+      vtep_insert(source, 3);
+
+      node_write(ALL, 300, member(1'b1, 1'b0, 5, 21'h12C05), 29'b0, 29'b0, 29'b0, 301, 1'b0);
+      node_write(ALL, 301, 29'b0, member(1'b1, 1'b0, 6, 21'h12D06), 29'b0, 29'b0, 0, 1'b1);
+      node_write(ALL, 44, member(1'b1, 1'b0, 40, 21'h02C28), 29'b0, 29'b0, 29'b0, 45, 1'b0);
+      node_write(ALL, 45, 29'b0, member(1'b1, 1'b0, 41, 21'h02D29), 29'b0, 29'b0, 0, 1'b1);
+      node_write(ALL, 46, member(1'b1, 1'b0, 7, 21'h02E07), 29'b0, 29'b0, member(1'b1, 1'b0, 8, 21'h02E08),
+                 302, 1'b0);
+      node_write(ALL, 302, 29'b0, 29'b0, member(1'b1, 1'b0, 9, 21'h12E09), 29'b0, 0, 1'b1);
+      node_write(ALL, 511, member(1'b1, 1'b0, 10, 21'h1FF0A), member(1'b1, 1'b0, 11, 21'h1FF0B), 29'b0,
+                 29'b0, 300, 1'b0);
+      node_write(ALL, 255, 29'b0, 29'b0, 29'b0, member(1'b1, 1'b0, 42, 21'h0FF2A), 44, 1'b0);
+      heads = '{300, 46, 511};
+      vnis = '{24'h0F0001, 24'h0F0002, 24'h0F0003};
+      for (int v = 0; v < 3; v++) begin
+        vni_insert(ALL, vnis[v], 16'(16'h0F01 + v), heads[v], 1'b1);
+      end
+
+      // three rounds of the context ring, each context seeing each list
+      set_traffic(100, 100);
+      for (int i = 0; i < 3 * contexts; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          send(k, make_flow(vnis[i % 3], source));
+        end
+      end
+      drain();
+      for (int k = 0; k < 4; k++) begin
+        check_counters(k, 0, 7);
+      end
+    endtask
+
+    // Tunnels on four VTEP banks and their segments on four rows of segment bank 0, which serves each
+    // slice one cycle in four, so the segment request queues fill and shift. The segments are 128 and
+    // above, and the segments 128 below them hold other labels.
+    static task automatic test_segment_queue();
+      bit [31:0] sources [4];
+      int segment;
+      start_up();
+      load_spread(1'b0);
+      for (int k = 0; k < 4; k++) begin
+        segment = 128 + 4 * (8 + 3 * k);
+        segment_write(segment, 64'h0, ~64'h0, 24'(24'h0A0100 + k));
+        segment_write(segment - 128, 64'h0, ~64'h0, 24'(24'h0A0000 + k));
+        sources[k] = tunnel_source(k, 150 + 7 * k, 0, 80 + k);
+        vtep_insert(sources[k], segment);
+        auto_flows[k].delete();
+        auto_flows[k].push_back(make_flow(spread_vni[k % 2], sources[k]));
+      end
+      set_traffic(100, 100);
+      source_auto = 4'b1111;
+      wait_cycles(400);
+      drain();
+      for (int k = 0; k < 4; k++) begin
+        check_counters(k, COUNT_ACCEPTED, COUNT_COPIES);
+      end
+    endtask
+
+    static task automatic run_test(string name);
+      case (name)
+        "workload": bench::test_workload();
+        "latency": bench::test_latency();
+        "one_copy": bench::test_one_copy();
+        "flood_all": bench::test_flood_all();
+        "random": bench::test_random();
+        "errors": bench::test_errors();
+        "table_writes": bench::test_table_writes();
+        "drain": bench::test_drain();
+        "core_reset": bench::test_core_reset();
+        "reg_reset": bench::test_reg_reset();
+        "vtep_rows": bench::test_vtep_rows();
+        "upper_nodes": bench::test_upper_nodes();
+        "segment_queue": bench::test_segment_queue();
+        default: bench::fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
+    // The bench allows twelve runs, so one run can take more tests, each after a core reset. The
+    // tables and the staging words are kept through the reset, and the model keeps them too.
+    static task automatic run_more(string list);
+      int first;
+      first = 0;
+      for (int i = 0; i <= list.len(); i++) begin
+        if (i == list.len() || list[i] == ",") begin
+          test_name = list.substr(first, i - 1);
+          first = i + 1;
+          core_reset_pulse(4);
+          run_test(test_name);
+        end
+      end
+    endtask
+
   endclass
 
   // clocks
@@ -3138,19 +3285,10 @@ module mre_tb;
         bench::fail("bench: the vtep hash inverse is wrong");
       end
     end
-    case (test_name)
-      "workload": bench::test_workload();
-      "latency": bench::test_latency();
-      "one_copy": bench::test_one_copy();
-      "flood_all": bench::test_flood_all();
-      "random": bench::test_random();
-      "errors": bench::test_errors();
-      "table_writes": bench::test_table_writes();
-      "drain": bench::test_drain();
-      "core_reset": bench::test_core_reset();
-      "reg_reset": bench::test_reg_reset();
-      default: bench::fail($sformatf("unknown test %s", test_name));
-    endcase
+    bench::run_test(test_name);
+    if ($value$plusargs("then=%s", more_tests)) begin
+      bench::run_more(more_tests);
+    end
     bench::finish_run();
   end
 
