@@ -2059,6 +2059,105 @@ module mre_tb;
       end
     endtask
 
+    // a vni whose bucket in the given way is still empty in every slice
+    static task automatic pick_vni(int way, int low, int high, output bit [23:0] vni);
+      bit found;
+      int bucket;
+      found = 1'b0;
+      while (!found) begin
+        vni = 24'(random32());
+        bucket = vni_bucket(vni, way);
+        found = bucket >= low && bucket <= high;
+        for (int s = 0; s < 4; s++) begin
+          found = found && !vni_row_known[s][way][bucket];
+        end
+      end
+    endtask
+
+    static task automatic alias_burst(bit [23:0] vni_a, bit [23:0] vni_b, bit [31:0] source);
+      for (int k = 0; k < 4; k++) begin
+        for (int i = 0; i < 6; i++) begin
+          send(k, make_flow(vni_a, source));
+          send(k, make_flow(vni_b, source));
+        end
+      end
+      drain();
+    endtask
+
+    // table commands whose address fields also name a vni bucket in use
+    static task automatic check_table_alias(bit [31:0] source);
+      bit [23:0] vni_node;
+      bit [23:0] vni_stash;
+      bit [23:0] vni_first;
+      bit [23:0] vni_second;
+      bit [31:0] value;
+      node_write(ALL, 0, member(1'b1, 1'b0, 4, 21'h00401), member(1'b1, 1'b0, 5, 21'h00402), 29'b0, 29'b0,
+                 0, 1'b1);
+
+      // one vni in a way 0 bucket above the stash and counter indices, one within them
+      pick_vni(0, 8, 255, vni_node);
+      pick_vni(0, 0, 7, vni_stash);
+      vni_insert(ALL, vni_node, 16'h5101, 0, 1'b1);
+      vni_insert(ALL, vni_stash, 16'h5102, 0, 1'b1);
+      set_traffic(90, 85);
+      alias_burst(vni_node, vni_stash, source);
+
+      // a spare flood node numbered like the bucket of vni_node
+      node_write(ALL, vni_bucket(vni_node, 0), member(1'b1, 1'b0, 6, 21'h00403), 29'b0, 29'b0, 29'b0, 0, 1'b1);
+      alias_burst(vni_node, vni_stash, source);
+
+      // a stash entry for an unused vni at the index of the bucket of vni_stash
+      stash_write(ALL, vni_bucket(vni_stash, 0), vni_entry(vni_stash ^ 24'h800000, 16'h5103, 0, 1'b1));
+      alias_burst(vni_node, vni_stash, source);
+
+      // counter reads at the same indices, then a marker
+      for (int c = 0; c < 8; c++) begin
+        reg_read(REG_COUNT + 16'(c), value);
+      end
+      reg_write(REG_MARKER, 32'hF);
+      alias_burst(vni_node, vni_stash, source);
+
+      // two vnis in buckets of their own in way 3, the last command writing the second
+      pick_vni(3, 0, 255, vni_first);
+      vni_insert(ALL, vni_first, 16'h5104, 0, 1'b1, 3);
+      pick_vni(3, 0, 255, vni_second);
+      vni_insert(ALL, vni_second, 16'h5105, 0, 1'b1, 3);
+      alias_burst(vni_first, vni_second, source);
+    endtask
+
+    // tunnels whose segment index has its top bit set, one in each entry of a row
+    static task automatic check_segment_high();
+      bit [31:0] source_first;
+      bit [31:0] source_second;
+      bit [31:0] mixed;
+      bit [23:0] vni;
+      int row;
+
+      // each segment has a twin 128 below it with other local ports and another label
+      segment_write(200, 64'h10, ~64'h0, 24'h0C8C8C);
+      segment_write(72, 64'h20, ~64'h0, 24'h048484);
+      segment_write(150, 64'h40, ~64'h0, 24'h096969);
+      segment_write(22, 64'h80, ~64'h0, 24'h016161);
+      source_first = tunnel_source(1, 77, 0, 31);
+      source_second = tunnel_source(1, 77, 0, 32);
+      mixed = vtep_mix(source_first);
+      row = mixed[9:2] ^ disp_value[mixed[16:10]];
+      vtep_row_write(1, row, {vtep_entry(source_second, 150), vtep_entry(source_first, 200)});
+      node_write(ALL, 0, member(1'b1, 1'b0, 4, 21'h00601), member(1'b1, 1'b0, 5, 21'h00602),
+                 member(1'b1, 1'b0, 6, 21'h00603), member(1'b1, 1'b0, 7, 21'h00604), 0, 1'b1);
+      pick_vni(0, 0, 255, vni);
+      vni_insert(ALL, vni, 16'h6001, 0, 1'b1);
+
+      // enough packets for every context to take both tunnels
+      set_traffic(90, 85);
+      for (int k = 0; k < 4; k++) begin
+        for (int i = 0; i < 3 * contexts; i++) begin
+          send(k, make_flow(vni, (i % 3 == 2) ? source_second : source_first));
+        end
+      end
+      drain();
+    endtask
+
     // table writes while traffic runs, then displaced tunnels
     static task automatic test_table_writes();
       bit [31:0] sources [5];
@@ -2186,6 +2285,11 @@ module mre_tb;
       end
       drain();
       move_aliasing_group(vnis[1]);
+      check_table_alias(tunnel_source(0, 222, 0, 41));
+      check_segment_high();
+      for (int k = 0; k < 4; k++) begin
+        check_counters(k, COUNT_ACCEPTED, COUNT_MALFORMED);
+      end
     endtask
 
     // lookup of a source in the shadow under a given displacement of its group
