@@ -187,13 +187,14 @@ ci-function:
 	  --out $(BUILD)/signoff/mre_top.function
 	$(MAKE) mutant-proofs
 
-# Two surviving mutants change no port of the design in any run that the
+# Some surviving mutants change no port of the design in any run that the
 # interface allows, which a proof of each shows. The control task of each
 # proof drops an assumption and must fail.
 .PHONY: mutant-proofs
 mutant-proofs:
 	cd tests/cases/mutant_proofs/vni_hit && sby -f --prefix $(abspath $(BUILD))/mutant_proofs/vni_hit vni_hit.sby
 	cd tests/cases/mutant_proofs/context_meta && sby -f --prefix $(abspath $(BUILD))/mutant_proofs/meta meta.sby
+	cd tests/cases/mutant_proofs/flood_done && sby -f --prefix $(abspath $(BUILD))/mutant_proofs/flood_done flood_done.sby
 
 # Both levels to their routed, final databases; the top is made by a second
 # make, which then finds the slice's views.
