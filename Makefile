@@ -195,6 +195,7 @@ mutant-proofs:
 	cd tests/cases/mutant_proofs/vni_hit && sby -f --prefix $(abspath $(BUILD))/mutant_proofs/vni_hit vni_hit.sby
 	cd tests/cases/mutant_proofs/context_meta && sby -f --prefix $(abspath $(BUILD))/mutant_proofs/meta meta.sby
 	cd tests/cases/mutant_proofs/flood_done && sby -f --prefix $(abspath $(BUILD))/mutant_proofs/flood_done flood_done.sby
+	cd tests/cases/mutant_proofs/context_order && sby -f --prefix $(abspath $(BUILD))/mutant_proofs/order order.sby
 	cd tests/cases/mutant_proofs/node_slot && sby -f --prefix $(abspath $(BUILD))/mutant_proofs/node_slot node_slot.sby
 
 # Both levels to their routed, final databases; the top is made by a second
