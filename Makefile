@@ -187,7 +187,7 @@ ci-function:
 	  --out $(BUILD)/signoff/mre_top.function
 	$(MAKE) mutant-proofs
 
-# Three surviving mutants change no port of the design in any run that the
+# Some surviving mutants change no port of the design in any run that the
 # interface allows, which a proof of each shows. The control task of each
 # proof drops an assumption and must fail.
 .PHONY: mutant-proofs
@@ -195,6 +195,9 @@ mutant-proofs:
 	cd tests/cases/mutant_proofs/vni_hit && sby -f --prefix $(abspath $(BUILD))/mutant_proofs/vni_hit vni_hit.sby
 	cd tests/cases/mutant_proofs/context_meta && sby -f --prefix $(abspath $(BUILD))/mutant_proofs/meta meta.sby
 	cd tests/cases/mutant_proofs/walk_count && sby -f --prefix $(abspath $(BUILD))/mutant_proofs/walk_count walk_count.sby
+	cd tests/cases/mutant_proofs/flood_done && sby -f --prefix $(abspath $(BUILD))/mutant_proofs/flood_done flood_done.sby
+	cd tests/cases/mutant_proofs/context_order && sby -f --prefix $(abspath $(BUILD))/mutant_proofs/order order.sby
+	cd tests/cases/mutant_proofs/node_slot && sby -f --prefix $(abspath $(BUILD))/mutant_proofs/node_slot node_slot.sby
 
 # Both levels to their routed, final databases; the top is made by a second
 # make, which then finds the slice's views.
