@@ -146,20 +146,21 @@ if {[env_var_exists_and_non_empty ECO_BALANCE_TCL]} {
   utl::info FLW 954 "$missed timing ends miss after the clock balancing"
 }
 
-# Hold buffers on a setup miss whose end has hold to spare. Hold repair
-# before routing pads some paths that the routed clock then leaves with
-# tens of ps of hold, and setup repair doesn't take them out. A buffer goes
-# only while its slow-corner delay, more than it takes from hold at the
-# fast corner, fits in the end's hold slack above the margin.
-proc unpad_hold {hold_margin} {
+# Hold buffers on a path short of the setup margin whose end has hold to
+# spare. Hold repair before routing pads some paths that the routed clock
+# then leaves with tens of ps of hold, and setup repair doesn't take them
+# out. A buffer goes only while its slow-corner delay, more than it takes
+# from hold at the fast corner, fits in the end's hold slack above the
+# hold margin.
+proc unpad_hold {hold_margin setup_margin} {
   set names {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max $setup_margin] {
     set short [find_timing_paths -to [get_property $path endpoint] -path_delay min]
     if {![llength $short]} {
       continue
     }
     set room [expr {[get_property [lindex $short 0] slack] - $hold_margin}]
-    set need [expr {2.0 - [get_property $path slack]}]
+    set need [expr {$setup_margin - [get_property $path slack]}]
     set entered {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -183,7 +184,20 @@ proc unpad_hold {hold_margin} {
   if {[llength $names]} {
     remove_buffers {*}$names
   }
-  utl::info FLW 956 "[llength $names] hold buffers taken off setup misses with hold to spare"
+  utl::info FLW 956 "[llength $names] hold buffers taken off paths short of $setup_margin ps setup with hold to spare"
+}
+
+# a level's own setup margin for taking hold buffers out (ps)
+if {[env_var_exists_and_non_empty ECO_UNPAD_SETUP_MARGIN]} {
+  set before [snapshot $block]
+  global_route -start_incremental
+  unpad_hold $hold_margin $::env(ECO_UNPAD_SETUP_MARGIN)
+  if {[route_changes $block $before]} {
+    time_routed
+    write_summary 5_2_unpad
+  }
+  set missed [misses $hold_margin]
+  utl::info FLW 957 "$missed timing ends miss after the hold buffers came out"
 }
 
 # A round's new wires move a few ends again, so up to three rounds are run.
@@ -195,9 +209,6 @@ while {$missed && $round < 3} {
   # the last misses, with the logic left as it is
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
-  if {[env_var_equals ECO_UNPAD_HOLD 1]} {
-    unpad_hold $hold_margin
-  }
   repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
   repair_timing -hold -hold_margin $hold_margin {*}[env_var_or_empty ECO_HOLD_ARGS]
   if {![route_changes $block $before]} {
