@@ -88,15 +88,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/cts_post.tcl
 export LEVEL_SDC = $(REPO_DIR)/constraints/mre_top.sdc
 
-# The clock buffers stay where the tree builder put them. Moved under the
-# straps here, some went 10 um or more and stretched the tree's wires by
-# far more than the slices' drop fix is worth at the top.
+# The clock buffers stay where the tree builder put them, but for those on
+# rail stubs at the rows' ends (flow/mre_top/clock_stubs.tcl). Moved under
+# the straps here, some went 10 um or more and stretched the tree's wires
+# by far more than the slices' drop fix is worth at the top.
 export CLOCK_CELLS_UNDER_STRAPS = 0
 
 # Each slice's clock is then brought to the top registers' mean arrival,
 # by the insertion delay that its timing model gives, after the tree and
 # again on the routed wires.
-export CTS_BALANCE_TCL = $(TOP_DIR)/slice_clocks.tcl
+export CTS_BALANCE_TCL = $(TOP_DIR)/tree_clocks.tcl
 export ECO_BALANCE_TCL = $(TOP_DIR)/slice_clocks.tcl
 export SLICE_SLOW_LIB
 export SKIP_REPORT_METRICS = 1
@@ -109,6 +110,10 @@ export ECO_HOLD_MARGIN = 5
 # the routed top's repair keeps more setup on the paths into the slices'
 # north link pins, which read worse flat than with the slice's model
 export ECO_MARGIN_SDC = $(TOP_DIR)/eco_margins.sdc
+
+# hold buffers on paths with less than 10 ps of setup come out where hold
+# has room
+export ECO_UNPAD_SETUP_MARGIN = 10
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_pre.tcl

@@ -7,7 +7,7 @@ namespace eval slice_clocks {
   variable stage global_route
   variable moves_per_slice 0
 }
-source $::env(CTS_BALANCE_TCL)
+source [file join $::env(TOP_DIR) slice_clocks.tcl]
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]

@@ -42,9 +42,9 @@ $(mre_top_RESULTS)/2_floorplan.odb: $(BUILD)/mre_top/outline.sum
 # Placement hooks rerun placement alone, and the later scripts nothing
 # before their own step.
 mre_top_PLACE_FILES += $(addprefix flow/mre_top/,port_buffers.tcl place_post.tcl scan_chains.tcl)
-mre_top_LATER_FILES += $(addprefix flow/mre_top/,port_buffers.tcl place_post.tcl scan_chains.tcl grt_pre.tcl grt_post.tcl slice_clocks.tcl eco_margins.sdc image.tcl top.mk)
+mre_top_LATER_FILES += $(addprefix flow/mre_top/,port_buffers.tcl place_post.tcl scan_chains.tcl grt_pre.tcl grt_post.tcl slice_clocks.tcl clock_stubs.tcl tree_clocks.tcl eco_margins.sdc image.tcl top.mk)
 mre_top_GRT_FILES := flow/mre_top/grt_pre.tcl flow/mre_top/grt_post.tcl flow/mre_top/slice_clocks.tcl
-mre_top_CTS_FILES := flow/mre_top/slice_clocks.tcl
+mre_top_CTS_FILES := flow/mre_top/slice_clocks.tcl flow/mre_top/clock_stubs.tcl flow/mre_top/tree_clocks.tcl
 mre_top_ECO_FILES := flow/mre_top/slice_clocks.tcl flow/mre_top/eco_margins.sdc
 
 .PHONY: mre_top-outline mre_top-bank-row mre_top-sources mre_top-grid-check mre_top-images mre_top-image
