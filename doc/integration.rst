@@ -425,8 +425,10 @@ The package and the chip's own grid up to the bumps are outside this budget.
 At the workload power, the slice fed only at its M7 landings drops 0.366% on VDD and 0.378% on VSS.
 The top fed at its pads, with the slices drawing their current at their landing pins, drops 1.601% on VDD and 1.471% on VSS (sign-off, Release 1.0).
 Both meet their limits.
-The project's drop maps at 1.25 times peak read 2.04% on VDD and 2.18% on VSS for the top and 0.47% and 0.45% for the slice (``make ir-maps``, Release 1.0).
-Their sum bounds the drop from a bump to any slice cell and is 2.51% on VDD and 2.63% on VSS, against 3%.
+The project's drop maps at 1.25 times peak read 2.07% on VDD and 2.18% on VSS for the top and 0.47% and 0.45% for the slice (``make ir-maps``, Release 1.1).
+Their sum bounds the drop from a bump to any slice cell and is 2.54% on VDD and 2.63% on VSS, against 3%.
+A clock cell beyond the last M5 strap pair of its row, where the row ends at a macro's halo, draws its current along the rail stub from one side, and one ``BUFx16f`` there read 2.75% in the top's map before it moved.
+The flow therefore moves such cells under the row's last strap pair after the tree is built (four cells in Release 1.1), and leaves every other clock cell where the tree builder placed it.
 The top's map draws each slice's current evenly from its landing pins, where sign-off joins a slice's pins into one node, so the map's worst lies at ``u_slice0`` on VSS, whose south-west is farthest from a VSS bump, and sign-off's at the VTEP banks.
 Run in sign-off's solver with sign-off's sources, M8 and M9 resistances and power, the map reads 1.640% on VDD and 1.524% on VSS at the workload, at the banks.
 
@@ -463,55 +465,99 @@ In the shift mode both run at 10 ns.
      - 162.3
    * - top, ``core_clk``
      - slow
-     - 408.1
-     - 505.2
-     - 456.7
+     - 439.1
+     - 491.6
+     - 465.4
    * - top, ``core_clk``
      - typical
-     - 300.3
-     - 370.1
-     - 335.2
+     - 320.0
+     - 369.1
+     - 344.6
    * - top, ``core_clk``
      - fast
-     - 236.7
-     - 292.1
-     - 264.4
+     - 248.8
+     - 297.3
+     - 273.1
    * - top, ``reg_clk``
      - slow
-     - 114.2
-     - 119.5
-     - 116.8
+     - 77.2
+     - 83.2
+     - 80.2
    * - top, ``reg_clk``
      - typical
-     - 83.3
-     - 87.5
-     - 85.4
+     - 58.6
+     - 63.5
+     - 61.1
    * - top, ``reg_clk``
      - fast
-     - 64.2
-     - 67.9
-     - 66.1
+     - 46.8
+     - 51.1
+     - 48.9
 
-The figures of both levels are from the models of Release 1.0.
+The figures of both levels are from the models of Release 1.1; the slice's are those of Release 1.0, since its layout is unchanged.
 
 Balancing at the top
 --------------------
 
 The top's ``core_clk`` tree reaches the four slice clock pins, the top's registers and the bank clock pins.
-The tree builder takes a slice pin as a sink with the insertion delay of the slice's model and balances it against the model's longest clock path, which leaves the slice's registers ahead of the top's by about half the model's spread.
-``flow/mre_top/slice_clocks.tcl`` therefore delays each slice clock pin after the tree is built, and once more on the global route's wires.
-It adds ``BUFx4_ASAP7_75t_R`` buffers ahead of the pin until the pin's arrival plus the model's mean insertion delay (277.1 ps at the slow corner) comes within 12 ps of the mean clock arrival of the top's registers at the slow corner.
-The script only adds buffers, so a pin can end up as much as one buffer delay late.
-The routed top has one such buffer, before ``u_slice1`` (an instance whose name starts with ``u_slice1_clock_delay``), and none before the other slices.
-At the slow corner, taking each arrival midway between its early and late value, the slice clock pins arrive at 187 to 226 ps and the top's registers and banks at 455 to 487 ps (Release 1.0).
-Read flat with the slice netlists and their parasitics, the mean register arrival of ``u_slice2`` lies 3 ps before the top's, those of ``u_slice3`` and ``u_slice0`` 5 and 9 ps after it, and that of ``u_slice1`` 43 ps after it (Release 1.0).
-The buffer before ``u_slice1`` was added after the tree was built and left that slice 21 ps late on the placement estimates, and the routed clock wires made its pin later still.
+The tree builder takes a slice pin as a sink with the insertion delay of the slice's model and balances it against the model's longest clock path, which leaves the slice's registers away from the top's by tens of ps.
+``flow/mre_top/slice_clocks.tcl`` therefore balances each slice after the tree is built and again on the routed top with its extracted parasitics.
+It takes a slice's registers to see the clock at the pin's arrival plus the slice's mean insertion delay, midway between the model's shortest and longest clock tree paths at the pin's own slew, and brings that to the mean clock arrival of the top's registers at the slow corner.
+Each slice pin is driven by a leaf buffer of its own, and the script resizes that buffer and adds, resizes or removes delay cells (``HB2xp67`` to ``HB4xp67`` and ``BUFx2`` to ``BUFx4``) ahead of it.
+Where a slice stays late with no delay cell left to remove, a delay cell goes ahead of the head of the top registers' own subtree, which moves every top register later by the same amount, and the slices are balanced again.
+On the routed top the script runs in up to two passes, each routed and extracted before the next, and a third pass only measures.
+Read flat, the slices' registers see the clock 3 to 5 ps before the script's estimate, so the estimate aims 5 ps after the top's mean.
+
+The routed top of Release 1.1 has one ``BUFx3_ASAP7_75t_R`` ahead of ``clkbuf_3_0_0_core_clk``, the head of the top registers' subtree, and one delay cell before the leaf buffers of ``u_slice1``, ``u_slice2`` and ``u_slice3`` each, whose instance names start with the slice's name and ``_clock_delay``.
+
+.. list-table:: Mean register arrival of ``core_clk`` read flat, from the top registers' mean (ps; ``make flat-timing``)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Release and corner
+     - top's mean
+     - ``u_slice0``
+     - ``u_slice1``
+     - ``u_slice2``
+     - ``u_slice3``
+     - spread
+   * - 1.0, slow
+     - 462.1
+     - +9.4
+     - +43.4
+     - -3.2
+     - +4.6
+     - 46.5
+   * - 1.0, fast
+     - 264.1
+     - +8.6
+     - +12.7
+     - -4.0
+     - +3.6
+     - 16.6
+   * - 1.1, slow
+     - 491.8
+     - +2.2
+     - +1.6
+     - +1.2
+     - +2.4
+     - 1.1
+   * - 1.1, fast
+     - 270.9
+     - +12.0
+     - +7.5
+     - +1.9
+     - +10.4
+     - 10.1
+
+Each slice's mean must lie within 10 ps of the top's at the slow corner, and the four within 10 ps of each other, which ``make flat-timing`` checks.
+At the fast corner the slices lie later, by up to 12.0 ps, since the script balances at the slow corner only and the slices' own trees scale differently from the top's wires.
 
 The integrator must keep the following.
 
-- The delay buffers before the slice clock pins stay, and no tool balances the slice pins again against the model's longest path.
+- The leaf buffers and delay cells before the slice clock pins and the delay cell at the head of the top registers' subtree stay, and no tool balances the slice pins again against the model's longest path.
 - A slice with a new layout brings a new model, and the balancing must be run again with the new mean insertion delay.
-- The top was closed on the assumption that the chip's registers at the far end of a link see ``core_clk`` at the same time as the top's own registers, about the top model's mean insertion delay after the clock pin (456.7 ps at the slow corner), and take no more than the budgets of Port budgets. Chip-level timing with the models checks the links at any clock arrival, but a chip clock far from that point moves slack from one side of a link to the other.
+- The top was closed on the assumption that the chip's registers at the far end of a link see ``core_clk`` at the same time as the top's own registers, about the top model's mean insertion delay after the clock pin (465.4 ps at the slow corner), and take no more than the budgets of Port budgets. Chip-level timing with the models checks the links at any clock arrival, but a chip clock far from that point moves slack from one side of a link to the other.
 - Paths between the two clocks and from the raw resets are bounded to 690 ps rather than declared false, and the chip's constraints must keep these bounds.
 
 Resets
