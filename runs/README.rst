@@ -275,6 +275,79 @@ figures use ideal clocks. Each record gives the paths, causes and fixes.
      - 31,836 and 195,479 um2
      - Release 1.0
 
+   * - slice clock balancing, first forms
+     - ``mre_top``
+     - 20
+     - routed and read flat, four builds: a global-route overflow, 492 routed misses with hoisted slice chains, slices 10 to 14 ps late with no delay cell left, then balanced but flat setup -22.3 ps on the reset into ``u_slice0``
+     - 40,351 to 40,463
+     - -22.3 (flat)
+     - -22.3
+     - not judged
+     - 0 to 4% of the die
+     - not run
+     - 195,479 um2
+     - Release 1.1
+   * - drop hot spot at a clock cell
+     - ``mre_top``
+     - 20
+     - routed, GDS and views; balanced clocks and flat timing met, but the drop map 2.747% at 1.25x (limit 2.5%) and sign-off's drop 1.976% at 1x (limit 2%) at a ``BUFx16f`` on a rail stub
+     - not recorded
+     - +28.2 (flat)
+     - 0
+     - +5.2
+     - 0
+     - not run
+     - 195,479 um2
+     - Release 1.1
+   * - review draws, seeds 1 and 2
+     - both
+     - 20
+     - ``--only drc,mutants`` on the 1.0 layouts: drc clean on 142 and 808 windows, mutants above their bars with 10 and 9 survivors, now caught or proven but one
+     - 49,348 and 40,351
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0
+     - 31,836 and 195,479 um2
+     - Release 1.1
+   * - release run, slice
+     - ``mre_slice``
+     - 20
+     - ``signoff run --release``: SIGNOFF PASS, 29 checks, 40 minutes
+     - 49,348
+     - +31.3
+     - 0
+     - +6.4
+     - 0
+     - 0 (drc, 71 of 352 windows)
+     - 31,836 um2
+     - Release 1.1
+   * - release run, top
+     - ``mre_top``
+     - 20
+     - ``signoff run --release``: SIGNOFF PASS, 30 checks, 1 hour 10 minutes
+     - 40,463
+     - +29.9
+     - 0
+     - +4.8
+     - 0
+     - 0 (drc, 404 of 2,016 windows)
+     - 195,479 um2
+     - Release 1.1
+   * - ``make signoff``, clean checkout
+     - both
+     - 20
+     - exit 0 in 2 hours 21 minutes: rebuilt to the release layouts' final DEFs, plain sign-off runs SIGNOFF PASS at both levels, ``make targets`` passed
+     - 49,348 and 40,463
+     - +31.3 and +29.9
+     - 0
+     - +6.4 and +4.8
+     - 0
+     - 0 (drc, sampled windows)
+     - 31,836 and 195,479 um2
+     - Release 1.1
+
 Residence per level change (R2): the VTEP round trip took a sixth cycle
 (Top, first routed layout), and one-copy packets now start every 1.151 cycles
 at 20 contexts, a residence of 23.0 cycles against 24 (Testbench, coverage and
@@ -338,4 +411,8 @@ then recorded the audit figures and recorded the power again, and the
 third release run of the top ended SIGNOFF PASS with all 30 checks
 passed. ``make signoff`` on a fresh clone with an empty build folder then
 rebuilt both layouts byte-equal and ended SIGNOFF PASS at both levels, with
-every project check passed (Release 1.0).
+every project check passed (Release 1.0). On the layouts of Release 1.1 the
+slice's release run and then the top's ended SIGNOFF PASS at the first
+attempt, with the figures of 1.0 recorded; the top's figures were recorded
+anew after its run, and ``make signoff`` on a fresh clone passed (Release
+1.1).

@@ -30,17 +30,17 @@ mre_top,bench_start_interval,1.151
 mre_top,bench_table_read_pct,100
 mre_top,bench_window_end_ns,2393.3
 mre_top,bench_window_start_ns,1704
-mre_top,cell_area_um2,5107.72
+mre_top,cell_area_um2,5113.64
 mre_top,context_cycles,23.02
 mre_top,core_area_um2,194467
 mre_top,die_area_um2,195479
 mre_top,excepted_endpoints,348
 mre_top,exceptions,10
-mre_top,hold_slack_ns,0.005835
+mre_top,hold_slack_ns,0.004833
 mre_top,max_delays_ns,0.69
 mre_top,period_ns,0.69
-mre_top,power_mw,239.352
-mre_top,setup_slack_ns,0.041169
+mre_top,power_mw,239.25
+mre_top,setup_slack_ns,0.02985
 mre_top,synth_cells,21803
 mre_top,timed_endpoints,37962
-mre_top,wire_length_um,608180
+mre_top,wire_length_um,607184

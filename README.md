@@ -12,88 +12,92 @@ hardened once and placed four times, with 40 SRAM macros in all.
 
 ![The routed top level: four slices along the south edge, the eight banks in the north band](doc/images/mre_top_routed.png)
 
-Both levels are signed off: `signoff run --release` on the release
-layouts ended SIGNOFF PASS at the slice (29 checks) and at the top (30
-checks, the third release run of the top, after the slice's run had
-ended). Flat timing across both levels, the drop maps and every other
-project check pass on the same layouts (Release 1.0).
+Both levels are signed off: `signoff run --release` on the layouts of
+Release 1.1 ended SIGNOFF PASS at the slice (29 checks) and at the top
+(30 checks, started after the slice's run had ended). Flat timing
+across both levels, with the four slice clocks balanced to the top's, the
+drop maps and every other project check pass on the same layouts
+(Release 1.1).
 
 ## Targets and results
 
-Figures are from the layouts built from an empty build folder at commit
-`4354545`, whose flow inputs the release commit leaves unchanged, in the
-runs named. Each run is recorded in `runs/` under the title given.
+Figures are from the layouts of commit `982760d`, whose flow inputs the
+release commit leaves unchanged, in the runs named. Each run is recorded
+in `runs/` under the title given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 1.45 GHz (690 ps) at SS | met at both levels and flat | Release 1.0 |
-| Setup and hold, slice | met at SS with OCV, hold also at FF, every mode | sign-off: setup +31.3 ps (SS), hold +6.4 ps (FF), func and shift; clock slew 33.5 ps at TT (limit 60) | Release 1.0 (`signoff run --release`, slice) |
-| Setup and hold, top | met at SS with OCV, hold also at FF, every mode | sign-off: setup +41.2 ps (SS), hold +5.8 ps (FF), func and shift, slices by their timing models; the layout flow keeps 60 ps more on the link inputs | Release 1.0 (third release run of the top) |
-| Flat timing, top with four slice netlists | met at SS and FF, both modes | func: setup +11.8 ps (SS), hold +5.8 ps (FF); shift: setup +381.5 ps, hold +5.8 ps | Release 1.0 (`make flat-timing`) |
-| Static IR drop | 3% at 1.25 times peak; at 1x 2.0% top and 0.4% slice | sign-off at 1x: top 1.60% VDD and 1.47% VSS, slice 0.366% VDD and 0.378% VSS; project maps at 1.25x: top 2.04% and 2.18%, slice 0.47% and 0.45%, bumps to a slice cell at most 2.51% and 2.63% | Release 1.0 (release runs, the top's third; `make ir-maps`) |
-| SLVT share | at most 32% of cells | slice 5.7%, top 15.8%, whole design 7.4% of 237,743 (final netlists) | Release 1.0 (`make slvt-share`) |
-| Outline | slice at most 33,700 um2, top at most 195,480 um2 | slice 150.012 x 212.22 um (31,836 um2), top 625.212 x 312.66 um (195,479 um2) | Release 1.0 (sign-off goals) |
-| Partition grid | continuous with the top's straps in every placement | every M5 and M6 strap continued in all four placements; sign-off's grid check passes at both levels | Release 1.0 (`make mre_top-grid-check`, sign-off grid) |
-| Copy rate, workload | at least 99% | 100% | Release 1.0 (sign-off bench) |
-| Table reads, workload | at least 99% | 100% | Release 1.0 (sign-off bench) |
-| First copy, no contention | at most 24 cycles | 21 cycles, plus 1 for each wholly dropped node | Release 1.0 (sign-off bench) |
-| Start interval x contexts | at most 24 cycles | 1.151 x 20 = 23.0 | Release 1.0 (sign-off bench) |
+| Clock | 1.45 GHz (690 ps) at SS | met at both levels and flat | Release 1.1 |
+| Setup and hold, slice | met at SS with OCV, hold also at FF, every mode | sign-off: setup +31.3 ps (SS), hold +6.4 ps (FF), func and shift; clock slew 33.5 ps at TT (limit 60) | Release 1.1 (`signoff run --release`, slice) |
+| Setup and hold, top | met at SS with OCV, hold also at FF, every mode | sign-off: setup +29.9 ps (SS), hold +4.8 ps (FF), func and shift, slices by their timing models; the layout flow keeps 60 ps more on the link inputs | Release 1.1 (`signoff run --release`, top) |
+| Flat timing, top with four slice netlists | met at SS and FF, both modes | func: setup +16.2 ps (SS), hold +5.2 ps (FF); shift: setup +288.0 ps, hold +5.2 ps | Release 1.1 (`make flat-timing`) |
+| Slice clocks at the top, read flat | each slice's mean register arrival within 10 ps of the top's at SS, the four within 10 ps | +1.2 to +2.4 ps, spread 1.1 ps (at FF, not balanced: +1.9 to +12.0 ps) | Release 1.1 (`make flat-timing`) |
+| Static IR drop | 3% at 1.25 times peak; at 1x 2.0% top and 0.4% slice | sign-off at 1x: top 1.60% VDD and 1.53% VSS, slice 0.366% VDD and 0.378% VSS; project maps at 1.25x: top 2.07% and 2.18%, slice 0.47% and 0.45%, bumps to a slice cell at most 2.54% and 2.63% | Release 1.1 (release runs; `make ir-maps`) |
+| SLVT share | at most 32% of cells | slice 5.7%, top 13.3%, whole design 7.0% of 237,855 (final netlists) | Release 1.1 (`make slvt-share`) |
+| Outline | slice at most 33,700 um2, top at most 195,480 um2 | slice 150.012 x 212.22 um (31,836 um2), top 625.212 x 312.66 um (195,479 um2) | Release 1.1 (sign-off goals) |
+| Partition grid | continuous with the top's straps in every placement | every M5 and M6 strap continued in all four placements; sign-off's grid check passes at both levels | Release 1.1 (`make mre_top-grid-check`, sign-off grid) |
+| Copy rate, workload | at least 99% | 100% | Release 1.1 (sign-off bench) |
+| Table reads, workload | at least 99% | 100% | Release 1.1 (sign-off bench) |
+| First copy, no contention | at most 24 cycles | 21 cycles, plus 1 for each wholly dropped node | Release 1.1 (sign-off bench) |
+| Start interval x contexts | at most 24 cycles | 1.151 x 20 = 23.0 | Release 1.1 (sign-off bench) |
 
 Figures that rest on the kit's typical-only SRAM views or on the generated
 two-port memory view are estimates.
 
 The plan sized the design at about 280,000 cells. With `CONTEXTS` at 20, the
-most allowed, the routed design comes to 237,743 cells (four slices of
-49,348 and the top's 40,351, from the final netlists, taps and fillers left
+most allowed, the routed design comes to 237,855 cells (four slices of
+49,348 and the top's 40,463, from the final netlists, taps and fillers left
 out), because a context entry needed about 260 bits rather than the 500
 that the plan assumed.
 
 ### Sign-off
 
-At the slice, `signoff run --release` passed all 29 checks that apply in
-51 minutes (drop 0.366% and 0.378% fed at the top's M7 landings, clock
-slew 33.5 ps at TT on the worst of 12,852 pins, die 31,836 um2). At the
-top, the first release run was started while the slice's run was still in
-progress and failed levels, which passed in a run of its own once the
-slice's run had ended, and record, on four timing-audit figures that had
-never been recorded. The second release run, after those were recorded,
-passed 29 checks (timing audit in 118 minutes, 15 of them held, drc, ir at 1.60% and 1.47%,
-levels) and failed record on power alone: the recorded power of the top
-(49.7 mW) had been written by a run that did not count the slices' own
-power, and the run measured 239.35 mW with it. Once the power had been
-recorded again, the third release run ended SIGNOFF PASS with all 30
-checks passed in 1 hour 42 minutes (timing audit 104 minutes, drc 72),
-with the second run's figures. The figures of both
-levels are in `runs/signoff.csv`. `signoff/pending` lists no sign-off item;
-its one row is read by the project's placement-stage slack check, since the
-slice's placement, before timing repair and with its 70 ps port margins,
-misses by 178.5 ps (the routed slice meets timing).
+The slice's release run of Release 1.1 passed all 29 checks that apply in
+40 minutes, with the figures of 1.0 (its layout is unchanged): drop 0.366%
+and 0.378% fed at the top's M7 landings, clock slew 33.5 ps at TT, die
+31,836 um2. The top's release run, started once the slice's had ended,
+ended SIGNOFF PASS with all 30 checks passed in 1 hour 10 minutes
+(timing audit 70 minutes, drc 48 minutes on 404 of 2,016 windows): setup
++29.9 ps at SS, hold +4.8 ps at FF, drop 1.60% on VDD and 1.53% on VSS,
+clock slew 27.4 ps at TT and power 239.25 mW. The figures of both levels
+are in `runs/signoff.csv`.
+`signoff/pending` lists no sign-off item; its two rows are read by the
+project's placement-stage slack check, since both placements, before timing
+repair and with ideal clocks, miss (the slice by 178.5 ps with its 70 ps
+port margins, the top by 31.7 ps on its register port's read path), and
+both routed levels meet timing.
 
-What stays open, or was not done, is listed here and in the run record
-(Release 1.0, What was not run):
+What stays open, or was not done, is listed here and in the run records
+(Release 1.1; Release 1.0, What was not run):
 
-- Read flat, `u_slice1`'s registers see `core_clk` 43 ps after the top's,
-  against 3 ps before to 9 ps after for the other slices, because the
-  script that balances the slice clock pins only adds buffers. Flat timing
-  passes with it.
-- The top's drop map reads 1.746% on VSS at 1x against sign-off's 1.471%,
-  with its worst at `u_slice0` where sign-off's lies at the VTEP banks. The
-  map's solver draws each slice's current evenly from the slice's landing
-  pins, and sign-off's joins the pins into one node, so only the map sees
-  how far the south-west of `u_slice0` lies from the VSS bumps. Run with
-  sign-off's solver, sources, M8 and M9 resistances and power, the map
-  reads 1.640% on VDD and 1.524% on VSS, at the banks. The map keeps the
-  spread current, which errs on the safe side.
+- The top's drop map reads 1.746% on VSS at 1x against sign-off's 1.471%
+  (1.0 layouts), with its worst at `u_slice0` where sign-off's lies at the
+  VTEP banks, so the two are not within 10% of each other. The map's solver
+  draws each slice's current evenly from the slice's landing pins, and
+  sign-off's joins the pins into one node, so only the map sees how far the
+  south-west of `u_slice0` lies from the VSS bumps. Run with sign-off's
+  model, sources, M8 and M9 resistances and power, the map reads 1.640% on
+  VDD and 1.524% on VSS, at the banks. The map keeps the spread current,
+  which errs on the safe side.
 - Beside most bump columns the top's grid has two M9 straps of each net,
   not three: the grid generator drops the middle strap of each group, 1.2 um
   from its neighbours, and leaves a VSS strap at x = 1.1 um and a VDD strap
   at 621.1 um that no pad reaches. With the middle straps added to a copy of
   the layout, the map reads 9% less drop and the run with sign-off's
-  settings 6% less. On the floorplan, a 4 um strap pitch with the groups
-  14.5 um from their column keeps three straps in every group but the VDD
-  one west of the first column, and keeps 1.6 um between the nets on M9.
-- The drc check runs the deck on a drawn share of each level's windows
-  (71 of 352 at the slice, 404 of 2,016 at the top), not on the whole die.
+  settings 6% less. A 4 um strap pitch with the groups 14.5 um from their
+  column keeps three straps in a scratch grid run; it has not been routed or
+  run through drc, and the grid is unchanged.
+- The slices are balanced at the slow corner only; at the fast corner they
+  see the clock 1.9 to 12.0 ps after the top's registers. The layout flow's
+  estimate reads the slices 3 to 5 ps later than flat timing, for a reason
+  not found, and aims 5 ps late to allow for it.
+- The drc check runs the deck on a drawn share of each level's windows.
+  The release draw and two review draws together covered 144 of the
+  slice's 352 windows and 755 of the top's 2,016, with no violation.
+- Of the review draws' mutant survivors, the high header-buffer memory's
+  inverted write clock has neither a test nor a proof, and the proof for the
+  stuck segment writes (`context_order`) assumes the order of a
+  context's steps and does not reach a take with copies in its cover task.
 - The GDS holds no SRAM layout, since the kit ships none, so DRC and LVS
   take each SRAM as its LEF pins (Kittiwake-MRE Integration, Memories).
 
@@ -138,6 +142,30 @@ you want results to outlive it.
 | `make flat-timing`, `make ir-maps`, `make utilization` | flat timing across both levels, drop maps of both rails at 1.25 times peak, utilization |
 
 The test command is `make ci`, which `.ci/run` calls.
+
+## Release 1.1
+
+Release 1.1 is built at commit `982760d`, whose flow inputs the release
+commit leaves unchanged, from the RTL of 1.0. Since 1.0 it balances the
+four slice clocks at the top after the tree and again on the routed
+wires, with a delay cell at the head of the top registers' subtree where a
+slice stays late, and `make flat-timing` checks the balance. The top's flow
+holds the reset wires to the slices to 390 ps, keeps 30 ps more on the
+table inputs in the routed repair, moves clock cells off the rails' stubs
+at the rows' ends, and takes hold buffers off paths short of 10 ps of
+setup where hold has room. The bench takes four more tests, and `make
+mutant-proofs` runs six proofs. The slice's layout is that of 1.0 (final
+DEF `91c47c37…`); the top's final DEF is `e700c829…`. The run record
+(Release 1.1) gives each run with its figures.
+
+`make signoff` ran as one command on a fresh clone of `982760d` with an
+empty build folder and HOME, and exited 0 in 2 hours 21 minutes: both
+layouts rebuilt to the release layouts' final DEFs, SIGNOFF PASS at the
+slice (28 checks) and at the top (29 checks, the lock not applicable
+outside the project folder), and every project check passed (Release 1.1,
+make signoff from a clean checkout).
+
+Release 1.0 can still be built from commit `09714f8`.
 
 ## Release 1.0
 
