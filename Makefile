@@ -189,7 +189,7 @@ ci-function:
 
 # Some surviving mutants change no port of the design in any run that the
 # interface allows, which a proof of each shows. The control task of each
-# proof drops an assumption and must fail.
+# proof drops an assumption, or the slice around the claim, and must fail.
 .PHONY: mutant-proofs
 mutant-proofs:
 	cd tests/cases/mutant_proofs/vni_hit && sby -f --prefix $(abspath $(BUILD))/mutant_proofs/vni_hit vni_hit.sby
@@ -198,6 +198,7 @@ mutant-proofs:
 	cd tests/cases/mutant_proofs/flood_done && sby -f --prefix $(abspath $(BUILD))/mutant_proofs/flood_done flood_done.sby
 	cd tests/cases/mutant_proofs/context_order && sby -f --prefix $(abspath $(BUILD))/mutant_proofs/order order.sby
 	cd tests/cases/mutant_proofs/node_slot && sby -f --prefix $(abspath $(BUILD))/mutant_proofs/node_slot node_slot.sby
+	cd tests/cases/mutant_proofs/header_write && sby -f --prefix $(abspath $(BUILD))/mutant_proofs/header_write header_write.sby
 
 # Both levels to their routed, final databases; the top is made by a second
 # make, which then finds the slice's views.

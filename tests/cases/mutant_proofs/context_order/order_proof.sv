@@ -75,6 +75,16 @@ module order_proof (
   );
 
   // order of the writes to each context
+`ifdef REACH_TAKE
+  // the take task needs bit 0 of each field alone, so the other bits stay at zero,
+  // which keeps its unrolled run small
+  always_comb begin
+    assume (alloc_meta == '0 && alloc_valid_bytes == '0 && alloc_tag[21:1] == '0);
+    assume (vni_head == '0 && vni_bd == '0);
+    assume (seg_local_ports[63:1] == '0 && seg_df_ports[63:1] == '0 && seg_label[23:1] == '0);
+  end
+`endif
+
   always_comb begin
     assume (!alloc_valid || alloc_ctx < CONTEXTS);
     assume (!vni_valid || vni_ctx < CONTEXTS);
@@ -126,7 +136,18 @@ module order_proof (
   logic take_with_copies;
   assign take_with_copies = gold_done && !gold_malformed && gold_hit && gold_list;
 
+  // takes with copies of the contexts whose segment fields the mutant writes
+  logic [2:0] seen = 3'b000;
+  always_ff @(posedge clk) begin
+    if (cleared && !rst_clear && take_with_copies) begin
+      if (rdb_ctx == 5'd3) seen[0] <= 1'b1;
+      if (rdb_ctx == 5'd8) seen[1] <= 1'b1;
+      if (rdb_ctx == 5'd18) seen[2] <= 1'b1;
+    end
+  end
+
   always_comb begin
+`ifndef REACH_TAKE
     if (cleared && !rst_clear && vtep_valid) begin
       assert (gold_tag[0] == mut_tag[0]);
     end
@@ -135,9 +156,12 @@ module order_proof (
       assert (gold_df_ports[0] == mut_df_ports[0]);
       assert (gold_label[0] == mut_label[0]);
     end
+`else
+    // fails once each of the three has been taken with copies after the clear
+    assert (!(seen[0] && seen[1] && seen[2]));
+`endif
 `ifdef REACH
-    // A take with copies after the clear was not reached within 12 steps,
-    // so only the tag's claim is shown to cover a real run.
+    // the tag's claim; the take task shows the segment fields' claim on a real run
     cover (cleared && !rst_clear && vtep_valid && vtep_ctx == 5'd15);
 `endif
   end
