@@ -255,5 +255,6 @@ signoff:
 	signoff run signoff/mre_top.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/mre_top
 	$(MAKE) targets
 
-targets: check routed scan-shift slvt-share mre_top-grid-check equiv utilization flat-timing ir-maps mutant-proofs
+targets: check routed scan-shift slvt-share mre_top-grid-check equiv utilization flat-timing slice-clock-offset ir-maps \
+  mutant-proofs
 	$(reset_sim)

@@ -1,4 +1,4 @@
-.PHONY: flat-timing ir-maps mre_slice-ir mre_top-ir utilization
+.PHONY: flat-timing slice-clock-offset ir-maps mre_slice-ir mre_top-ir utilization
 
 FAST_CELL_LIBS = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 TYPICAL_CELL_LIBS = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
@@ -18,6 +18,14 @@ flat-timing: $(top_final).def $(slice_final).def
 	  --slice-netlist $(slice_final).v --slice-spef $(slice_final).spef \
 	  --slow-libs $(SLOW_CELL_LIBS) --fast-libs $(FAST_CELL_LIBS) --macro-libs $(level_macro_libs) \
 	  --jobs $(CHECK_THREADS) --out $(BUILD)/flat_timing
+
+# the layout flow's estimate of each slice's register clock arrival against
+# flat timing's reading, split into the pin's arrival and the insertion delay
+slice-clock-offset: flat-timing
+	python3 scripts/slice_clock_offset.py --top-netlist $(top_final).v --top-spef $(top_final).spef \
+	  --sdc constraints/mre_top.func.sdc --model $(BUILD)/mre_slice/views/mre_slice_slow.lib \
+	  --flat-report $(BUILD)/flat_timing/func_slow.rpt --libs $(SLOW_CELL_LIBS) $(filter-out $(BUILD)/%,$(mre_top_MACRO_LIBS)) \
+	  --out $(BUILD)/slice_clock_offset
 
 # The slice's peak power is its workload power at the typical corner (Slice,
 # first power and drop analysis). Each kit SRAM draws 0.1 mW beyond its view.
