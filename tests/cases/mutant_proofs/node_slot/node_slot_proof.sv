@@ -51,6 +51,24 @@ module node_slot_proof (
     end
   end
 
+  // The two queues keep the same state, and each slot that holds a packet with a node
+  // holds the same node in both; these are proven with the claim, and strengthen it so
+  // that induction closes.
+  logic [3:0] with_node;
+  assign with_node = {u_mutant.g_slot[3].with_node, u_mutant.g_slot[2].with_node,
+                      u_mutant.g_slot[1].with_node, u_mutant.g_slot[0].with_node};
+
+  always_comb begin
+    assert (u_gold.pending == u_mutant.pending && u_gold.prefetch_ctx == u_mutant.prefetch_ctx);
+    assert (u_gold.arrival_valid == u_mutant.arrival_valid && u_gold.arrival_read == u_mutant.arrival_read);
+    assert (u_gold.count == u_mutant.count && u_gold.write_pointer == u_mutant.write_pointer
+            && u_gold.read_pointer == u_mutant.read_pointer);
+    if (with_node[0]) assert (u_gold.g_slot[0].node == u_mutant.g_slot[0].node);
+    if (with_node[1]) assert (u_gold.g_slot[1].node == u_mutant.g_slot[1].node);
+    if (with_node[2]) assert (u_gold.g_slot[2].node == u_mutant.g_slot[2].node);
+    if (with_node[3]) assert (u_gold.g_slot[3].node == u_mutant.g_slot[3].node);
+  end
+
   always_comb begin
     assume (!pop || gold_head_valid);
     if (cleared) begin
