@@ -507,6 +507,8 @@ Each slice pin is driven by a leaf buffer of its own, and the script resizes tha
 Where a slice stays late with no delay cell left to remove, a delay cell goes ahead of the head of the top registers' own subtree, which moves every top register later by the same amount, and the slices are balanced again.
 On the routed top the script runs in up to two passes, each routed and extracted before the next, and a third pass only measures.
 Read flat, the slices' registers see the clock 3 to 5 ps before the script's estimate, so the estimate aims 5 ps after the top's mean.
+The difference lies in the insertion term (``make slice-clock-offset``, on the routed top of Release 1.1): the pin arrival that the script reads, plus the model's mean insertion delay at the pin's slew, gives its estimate to 0.1 ps, while the registers' mean insertion delay, read flat from that pin arrival, is 3.1 to 4.3 ps shorter than the model's.
+The model's clock tree paths reach 12.5 to 13.7 ps beyond the latest register and begin 6.8 to 7.9 ps before the earliest, so they end at sinks other than the registers, and the midpoint of the shortest and longest path lies after the registers' mean; which sinks these are was not read.
 
 The routed top of Release 1.1 has one ``BUFx3_ASAP7_75t_R`` ahead of ``clkbuf_3_0_0_core_clk``, the head of the top registers' subtree, and one delay cell before the leaf buffers of ``u_slice1``, ``u_slice2`` and ``u_slice3`` each, whose instance names start with the slice's name and ``_clock_delay``.
 

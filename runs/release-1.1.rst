@@ -138,7 +138,21 @@ does not balance, the slices lie up to 12.0 ps after the top's mean. The
 delay cell at the top registers' subtree moves the top's mean arrival
 30 ps later than in 1.0 (465.4 ps mean insertion in the top's slow model,
 456.7 ps in 1.0). The flow's estimate reads the slices 3 to 5 ps later
-than flat timing does, for a reason not found; the aim allows for it.
+than flat timing does, which the aim allows for.
+
+After the release runs, ``make slice-clock-offset`` split that difference
+on the release layouts (the build of the clean checkout of ``982760d``; its
+report is ``tests/cases/slice_clock_offset.rpt``). It reads each slice's
+clock pin in the top with the slice's model, at the slow corner, and the
+model's mean insertion delay at the pin's slew; their sum repeats the
+flow's routed estimates to 0.1 ps (498.2, 496.5, 497.3 and 498.1 ps). The
+registers' mean read flat less that pin arrival is 273.8, 270.6, 273.4 and
+270.4 ps, which is 4.1, 3.1, 4.3 and 3.9 ps less than the model's mean, so
+the whole difference lies in the insertion term. The model's shortest and
+longest clock tree paths lie 6.8 to 7.9 ps before the earliest register and
+12.5 to 13.7 ps after the latest, so they end at other sinks (not read
+here), and the midpoint of the two lies after the registers' mean. The
+flow keeps its estimate and aim, since its inputs stay as released.
 
 Flat timing of the 1.1 layouts:
 
@@ -318,8 +332,7 @@ left survivors, listed with what now catches each.
      - caught by
    * - slice 1, 16
      - the high header-buffer memory's write clock inverted
-     - open: the row is written half a cycle early, which only a read of
-       the same row on its write edge could show; no test or proof
+     - proof ``header_write`` (added after the release runs, see below)
    * - slice 1, 21
      - bit 0 of context 15's tag inverted
      - proof ``context_order``
@@ -328,8 +341,8 @@ left survivors, listed with what now catches each.
      - bench, ``table_writes`` with aliased table commands
    * - slice 1, 98 and 107; slice 2, 101; top 2, 90 and 91
      - a context's ``seg_write`` stuck at 1
-     - proof ``context_order`` (its reach task does not reach the segment
-       claim, see below)
+     - proof ``context_order`` (its take task, added after the release
+       runs, reaches the segment claim, see below)
    * - slice 1, 99
      - ``table_slot`` stuck at 1 in the VNI lookup's way write
      - bench, ``table_writes`` with aliased table commands
@@ -365,23 +378,73 @@ Each new bench test was seen to fail with its mutant planted in the
 review draw's mutated netlist and to pass without it. The review reruns of
 the top's draws with the new tests caught every survivor of them but the
 walker's ``read_count`` mutant (seed 1: 1 survivor; seed 2: 90, 91 and
-103, which the slice's tests and proofs cover). The slice's draws were not
-rerun. The bench figures at both levels are unchanged.
+103, which the slice's tests and proofs cover). The bench figures at both
+levels are unchanged. The slice's draws were rerun for mutants after the
+release runs, on the same RTL and bench, each with ``--only mutants`` and an
+output folder of its own: seed 1 caught 28 of 30 and 17 of 20 (before 28
+and 15), leaving 16, 21, 98, 105 and 107, and seed 2 caught 29 of 30 and 19
+of 20 (before 28 and 19), leaving 29 and 101, in under 3 minutes each. The
+bench now catches 17, 95 and 99; each one left has its proof in the table,
+which the sign-off's mutants check does not read.
 
-``make mutant-proofs`` runs six proofs, each with a prove task, a control
-task that drops an assumption and must fail, and a reach task. Their
-limits:
+At the release runs ``make mutant-proofs`` ran six proofs, each with a
+prove task, a control task that drops an assumption and must fail, and a
+reach task; a seventh came after them (below). Their limits:
 
 - ``context_order`` assumes the order alloc, VNI, VTEP, segment and release
   of a context, as ``context_meta`` does, and compares bit 0 of each field;
   every bit is a flop of its own under the same controls, which is argued,
-  not proven. Its reach task reaches the VTEP compare at step 5, but no take
-  with copies after the clear was reached within 12 steps, so the claim for
-  the three ``seg_write`` mutants is not shown to cover a real run.
+  not proven. Its reach task reaches the VTEP compare at step 5. At the
+  release runs no take with copies after the clear was reached within 12
+  steps of its cover search, so the claim for the three ``seg_write``
+  mutants was not shown to cover a real run; the take task below now shows
+  it.
 - ``node_slot`` stops at the node queue; that the walker reads the head
   only for a packet with a node is read from the RTL, not proven.
 - ``walk_count`` cuts the memories, the node queue and the copy blocks in
   both copies of the walker and gives them the same outputs.
+
+Proofs added after the release runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These change only ``tests/cases/mutant_proofs`` and the ``mutant-proofs``
+target; the RTL, benches, constraints, flow and layouts, and so every input
+of the release runs above, are unchanged.
+
+``header_write`` answers survivor 16 of the slice's first review draw. With
+its write clock inverted, the high header-buffer memory writes on the
+falling edge; its write pins come from registers, so it writes the same row
+with the same data half a cycle early, and differs from the memory as
+written only when a read of that row comes on the rising edge that writes
+it. The proof runs the whole slice as written. The header-buffer memory is
+replaced by a model that keeps bit 0 of every row twice, written on the
+rising edge as designed and on the falling edge as the mutant writes it,
+and claims that every read takes the same value from both; the other
+memories return any data, every input of the slice takes any value from a
+register on the rising edge, the reset input may fall at any time, and
+``scan_en`` is held low. The claim rests on the slice never reading the
+header of the context that it is writing in the same cycle. Counters of the
+proof's own count the headers in, the prefetch steps, the takes and the
+releases, and 31 assertions tie each context number held in the allocator,
+the prefetch, the walk, the copy emitter, the copy queue and its output to
+them, in order; with them, k-induction of depth 6 shows that no copy reads
+the header being written, and the claim. The control task drives the memory model alone from registers with
+any values and fails at step 3; the reach task, a bounded search, finds a
+copy's header read from a row that a header was written to at step 29. The
+three tasks take 48 seconds. The response links are not held to the
+interface, so the claim holds whatever the top returns. Bit 0 stands for
+the others as in ``context_order``.
+
+``node_slot``'s prove task took 10 to over 26 minutes of property-directed
+search in earlier runs. It now holds the two queues' counters and pointers
+equal, and the node of every slot that holds a packet with a node, and
+closes by k-induction of depth 8 in 2 seconds; its control and reach tasks
+are unchanged.
+
+``context_order`` gains a take task: a bounded search, with the bits of
+each field other than bit 0 held at zero, that fails once contexts 3, 8 and
+18 have each been taken with copies after the clear. It fails at step 15,
+in under a second, so the segment claim covers a real run.
 
 Release runs
 ------------
@@ -478,8 +541,6 @@ What was not run
 
 - The review draws of drc and mutants ran on the 1.0 layouts; the 1.1
   top's layout was judged by the default draw of its release run only. The
-  slice's review draws were not run again with the new tests and proofs.
+  slice's review draws were rerun for mutants alone, not for drc.
 - The grid change that would restore the missing M9 straps was not routed
   or checked.
-- No test or proof covers the inverted write clock of the high header-buffer
-  memory (slice review draw 1, survivor 16).

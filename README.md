@@ -89,15 +89,21 @@ What stays open, or was not done, is listed here and in the run records
   run through drc, and the grid is unchanged.
 - The slices are balanced at the slow corner only; at the fast corner they
   see the clock 1.9 to 12.0 ps after the top's registers. The layout flow's
-  estimate reads the slices 3 to 5 ps later than flat timing, for a reason
-  not found, and aims 5 ps late to allow for it.
+  estimate reads the slices 3.1 to 4.3 ps later than flat timing and aims
+  5 ps late to allow for it: the model's mean insertion delay, midway
+  between its shortest and longest clock tree path, lies that much after
+  the registers' mean, since those paths reach sinks beyond the registers
+  (`make slice-clock-offset`; Kittiwake-MRE Integration, Balancing at the
+  top). The estimate keeps the model's mean, since the flow's inputs stay
+  as released.
 - The drc check runs the deck on a drawn share of each level's windows.
   The release draw and two review draws together covered 144 of the
   slice's 352 windows and 755 of the top's 2,016, with no violation.
-- Of the review draws' mutant survivors, the high header-buffer memory's
-  inverted write clock has neither a test nor a proof, and the proof for the
-  stuck segment writes (`context_order`) assumes the order of a
-  context's steps and does not reach a take with copies in its cover task.
+- The proofs for the stuck context writes (`context_order`, `context_meta`)
+  assume the slice's order of a context's steps (alloc, VNI, VTEP, segment,
+  release) rather than prove it, and `context_order` and `header_write`
+  compare bit 0 of each field or row as standing for the others (Release
+  1.1, A review draw of drc and mutants).
 - The GDS holds no SRAM layout, since the kit ships none, so DRC and LVS
   take each SRAM as its LEF pins (Kittiwake-MRE Integration, Memories).
 
@@ -139,7 +145,7 @@ you want results to outlive it.
 | `make signoff` | both levels rebuilt to GDS and views, the whole sign-off of each, and every project check (flat timing and the drop maps too); it takes hours and runs outside CI |
 | `make mre_slice-views`, `make mre_top-views` | a level from RTL to its routed database, GDS, LEF and timing models |
 | `make mre_slice-handoff`, `make mre_top-handoff` | every view of a level in its hand-off folder: database, DEF, GDS, LEF, timing models and SPEF for each corner, netlist, SDC for each mode, scan chains and a manifest |
-| `make flat-timing`, `make ir-maps`, `make utilization` | flat timing across both levels, drop maps of both rails at 1.25 times peak, utilization |
+| `make flat-timing`, `make slice-clock-offset`, `make ir-maps`, `make utilization` | flat timing across both levels, the layout flow's slice clock estimate against it, drop maps of both rails at 1.25 times peak, utilization |
 
 The test command is `make ci`, which `.ci/run` calls.
 
@@ -154,7 +160,8 @@ holds the reset wires to the slices to 390 ps, keeps 30 ps more on the
 table inputs in the routed repair, moves clock cells off the rails' stubs
 at the rows' ends, and takes hold buffers off paths short of 10 ps of
 setup where hold has room. The bench takes four more tests, and `make
-mutant-proofs` runs six proofs. The slice's layout is that of 1.0 (final
+mutant-proofs` runs seven proofs, the last of them, for the high
+header-buffer memory's write clock, added after the release runs. The slice's layout is that of 1.0 (final
 DEF `91c47c37…`); the top's final DEF is `e700c829…`. The run record
 (Release 1.1) gives each run with its figures.
 
