@@ -302,7 +302,7 @@ figures use ideal clocks. Each record gives the paths, causes and fixes.
    * - review draws, seeds 1 and 2
      - both
      - 20
-     - ``--only drc,mutants`` on the 1.0 layouts: drc clean on 142 and 808 windows, mutants above their bars with 10 and 9 survivors, now caught or proven but one
+     - ``--only drc,mutants`` on the 1.0 layouts: drc clean on 142 and 808 windows, mutants above their bars with 10 and 9 survivors, each now caught by the bench or proven
      - 49,348 and 40,351
      - not timed
      - not timed
@@ -346,6 +346,18 @@ figures use ideal clocks. Each record gives the paths, causes and fixes.
      - 0
      - 0 (drc, sampled windows)
      - 31,836 and 195,479 um2
+     - Release 1.1
+   * - slice review reruns, mutants
+     - ``mre_slice``
+     - 20
+     - ``--only mutants``, seeds 1 and 2, after the release runs: 28 of 30 and 17 of 20, 29 of 30 and 19 of 20; every survivor has its proof
+     - 49,348
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not run
+     - 31,836 um2
      - Release 1.1
 
 Residence per level change (R2): the VTEP round trip took a sixth cycle
