@@ -536,6 +536,17 @@ the top's mean, spread 1.1 ps; the drop maps at 1.25 times peak read top
 2.065% and 2.183%, slice 0.472% and 0.451%, combined 2.537% and 2.634%
 against 3%; the SLVT share is 6.98% of 237,855 cells.
 
+After the proofs and ``make slice-clock-offset`` were added, ``make signoff
+SIGNOFF_THREADS=6`` ran again on a fresh clone of ``aca5034`` with an empty
+build folder and HOME, and exited 0 in 1 hour 57 minutes. Both final DEFs
+were again ``91c47c37…`` and ``e700c829…``; the plain sign-off runs ended
+SIGNOFF PASS at the slice (28 checks) and at the top (29 checks); flat
+timing, slice clock arrivals and drop maps read the figures above to the
+last digit; ``make slice-clock-offset`` repeated the split given under
+Slice clocks at the top; and the seven proofs passed, the three tasks of
+``header_write`` among them. ``.ci/run`` on a clean clone of the same
+commit with an empty HOME exited 0 in 15 minutes 4 seconds.
+
 What was not run
 ----------------
 

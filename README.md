@@ -170,7 +170,11 @@ empty build folder and HOME, and exited 0 in 2 hours 21 minutes: both
 layouts rebuilt to the release layouts' final DEFs, SIGNOFF PASS at the
 slice (28 checks) and at the top (29 checks, the lock not applicable
 outside the project folder), and every project check passed (Release 1.1,
-make signoff from a clean checkout).
+make signoff from a clean checkout). It ran again on a fresh clone of `aca5034`, which
+adds the proofs and `make slice-clock-offset` after the release runs, and
+exited 0 in 1 hour 57 minutes with the same final DEFs, SIGNOFF PASS at
+both levels (28 and 29 checks), the figures above, and every project check
+passed, the seven proofs among them.
 
 Release 1.0 can still be built from commit `09714f8`.
 
