@@ -359,6 +359,18 @@ figures use ideal clocks. Each record gives the paths, causes and fixes.
      - 0 (drc, sampled windows)
      - 31,836 and 195,479 um2
      - Release 1.1
+   * - ``make signoff``, clean checkout, empty cache
+     - both
+     - 20
+     - exit 0 in 1 hour 47 minutes at ``494e6fa`` on a machine with an empty cache: same final DEFs, SIGNOFF PASS at both levels, ``make targets`` passed
+     - 49,348 and 40,463
+     - +31.3 and +29.9
+     - 0
+     - +6.4 and +4.8
+     - 0
+     - 0 (drc, sampled windows)
+     - 31,836 and 195,479 um2
+     - Release 1.1
    * - slice review reruns, mutants
      - ``mre_slice``
      - 20

@@ -547,6 +547,13 @@ Slice clocks at the top; and the seven proofs passed, the three tasks of
 ``header_write`` among them. ``.ci/run`` on a clean clone of the same
 commit with an empty HOME exited 0 in 15 minutes 4 seconds.
 
+It ran once more at ``494e6fa``, which changes only this record, on a
+machine with an empty cache, empty build folder and HOME: ``make signoff
+SIGNOFF_THREADS=6`` exited 0 in 1 hour 47 minutes with the same final DEFs,
+SIGNOFF PASS at the slice (28 checks) and at the top (29 checks), and the
+same flat timing, slice clock arrivals, drop maps and proofs; ``.ci/run`` on
+a clean clone of that commit with an empty HOME exited 0 in 12 minutes.
+
 What was not run
 ----------------
 

@@ -174,7 +174,9 @@ make signoff from a clean checkout). It ran again on a fresh clone of `aca5034`,
 adds the proofs and `make slice-clock-offset` after the release runs, and
 exited 0 in 1 hour 57 minutes with the same final DEFs, SIGNOFF PASS at
 both levels (28 and 29 checks), the figures above, and every project check
-passed, the seven proofs among them.
+passed, the seven proofs among them. A third run, at `494e6fa` on a
+machine with an empty cache, exited 0 in 1 hour 47 minutes with the same
+DEFs, verdicts and figures.
 
 Release 1.0 can still be built from commit `09714f8`.
 
