@@ -25,7 +25,7 @@ esac
 
 threads=4
 models=$FLOW_HOME/platforms/asap7/verilog/stdcell
-final=$root/build/$level/final
+final=${SCAN_SHIFT_FINAL:-$root/build/$level/final}
 netlist=$final/$level.v
 chains=$final/scan_chains.tsv
 build=$root/build/scan_shift/$level
