@@ -137,6 +137,7 @@ LAYOUT_LEVELS := mre_slice mre_top
 include flow/layout.mk
 include flow/equiv.mk
 include flow/checks.mk
+include eco/eco.mk
 
 floorplan: $(foreach level,$(LEVELS),$(if $(wildcard flow/$(level)/config.mk),$(level)-floorplan))
 place: $(foreach level,$(LEVELS),$(if $(wildcard flow/$(level)/config.mk),$(level)-place))
@@ -185,6 +186,8 @@ ci-function:
 	  --out $(BUILD)/signoff/mre_slice.function
 	signoff run signoff/mre_top.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_THREADS) \
 	  --out $(BUILD)/signoff/mre_top.function
+	signoff run signoff/mre_top_eco1.toml --only lock,design -j $(SIGNOFF_THREADS) \
+	  --out $(BUILD)/signoff/mre_top_eco1.function
 	$(MAKE) mutant-proofs
 
 # Some surviving mutants change no port of the design in any run that the
@@ -205,9 +208,10 @@ mutant-proofs:
 ci-flow:
 	$(MAKE) mre_slice-views
 	$(MAKE) mre_top-final
+	$(MAKE) mre_top_eco1-final
 
 ci-checks: check check-test mre_top-grid-check slvt-share placed-timing routed scan-shift equiv equiv-selftest \
-  utilization
+  utilization mre_top_eco1-straps mre_top_eco1-straps-base mre_top_eco1-netlist mre_top_eco1-routed
 
 ci-early: early
 
@@ -244,16 +248,20 @@ mre_top-scan-shift: $(BUILD)/mre_top/final/mre_top.def $(BUILD)/mre_slice/final/
 	$(scan_shift) mre_top
 	$(scan_shift) --selftest mre_top
 
-# The whole sign-off: both levels rebuilt to GDS and views, the sign-off
-# command on each, one at a time, and the project's own target scripts.
-# It takes hours and runs outside CI.
+# The whole sign-off: both levels rebuilt to GDS and views as released,
+# the top's M9 ECO applied, the sign-off command on the slice and on the
+# ECO's top, one at a time, and the project's own target scripts on both
+# tops. The released top's own sign-off is not run, since the ECO's top
+# replaces it and its frozen check compares the two. It takes hours and
+# runs outside CI.
 .PHONY: signoff targets
 signoff:
 	$(MAKE) mre_slice-views
-	$(MAKE) mre_top-views mre_top-image mre_slice-image
+	$(MAKE) mre_top-views mre_top_eco1-views mre_top-image mre_top_eco1-image mre_slice-image
 	signoff run signoff/mre_slice.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/mre_slice
-	signoff run signoff/mre_top.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/mre_top
+	signoff run signoff/mre_top_eco1.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/mre_top_eco1
 	$(MAKE) targets
+	$(MAKE) mre_top_eco1-targets
 
 targets: check routed scan-shift slvt-share mre_top-grid-check equiv utilization flat-timing slice-clock-offset ir-maps \
   mutant-proofs
