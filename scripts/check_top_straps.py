@@ -98,13 +98,14 @@ def m9_shapes(text):
 
     shapes = {net: [] for net in NETS}
     for statement in re.finditer(r"[^;]+", section.group(1)):
-        head = re.match(r"\s*-\s+(\S+)", statement.group())
+        body_text = statement.group()
+        head = re.match(r"\s*-\s+(\S+)", body_text)
         if not head or head.group(1) not in NETS:
             continue
         net = head.group(1)
-        marks = list(PIECE.finditer(statement.group()))
+        marks = list(PIECE.finditer(body_text))
         for mark, after in zip(marks, marks[1:] + [None]):
-            body = statement.group()[mark.end():after.start() if after else None]
+            body = body_text[mark.end():after.start() if after else None]
             keyword = mark.group(1) or "NEW"
             if keyword == "SHIELD":
                 body = body.split(None, 1)[1] if len(body.split()) > 1 else ""
