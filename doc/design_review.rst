@@ -192,3 +192,50 @@ The review also listed points on which the documents were silent (where VTEP req
      - low
      - The window of 690 ps and its outcome are stated. ``port_open`` is defined as the gate ANDed with the inverted clear, and the ``hdr_ready`` flip-flop is set by the clear.
      - core_reset (``hdr_ready`` rises exactly at the fifth edge after release)
+
+M9 strap ECO
+------------
+
+The plan of the metal-only ECO that restores the top's M9 straps (Kittiwake-MRE Integration, M9 strap ECO) was reviewed on the same terms, with only the requirements and that plan as input.
+The review worked the spacing at every bump column and at both edge columns, the pads, the M8 straps under each new via array and the drop budget, and gave E1 to E6.
+It found every restored strap 1.2 um from its neighbours (1.0 um required), column 0's new east strap and column 11's inner VSS strap 1.6 um from the other net's pads, 15.2 um between groups, 25 M8 straps of each net under every restored strap, and V8 cuts 0.074 um apart (0.057 um required).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan took any M9 bar longer than a pad for a strap. A pad's east-west bars are 25.4 um long, so 180 of them a net would have been straps off every strap position, and a removal of unreached straps could have cut every pad off its straps.
+     - medium
+     - A strap is a north-south bar of 1.8 um longer than twice a pad. The stage stops on any M9 shape that is neither a strap nor a pad bar.
+     - ECO stage log (72 pads, 25 straps added, 2 removed); strap check on the ECO's DEF (36 pads of each net, every strap reached)
+   * - E2
+     - The goals of 1.516% and 1.453% rest on estimates (9% and 6% less drop) that added only the middle straps to a copy, left out column 0's two outer VDD straps and the edge straps' removal, and leave about 1% of margin.
+     - medium
+     - The estimate is marked as one. Sign-off's drop on the ECO's own layout decides, and the drop maps are built again on it.
+     - sign-off of the ECO's top (ir, goals); ``make mre_top_eco1-ir``
+   * - E3
+     - Each edge strap ties the ends of its net's 25 M8 straps, which run 48 um beyond the outer group. Without it those stubs are fed from one side, under ``u_slice0``'s south-west, where the top's VSS map has its worst.
+     - low
+     - The straps are removed, since no pad of their net can reach them. The drop is read at the edges in the ECO's maps and sign-off runs.
+     - ``make mre_top_eco1-ir`` (worst node and figure against Release 1.1); sign-off of the ECO's top (ir)
+   * - E4
+     - The plan said signal timing would not move, but the extraction rules couple M7 to M9 across M8's gaps, so wires under a restored strap gain capacitance.
+     - low
+     - The ECO's layout is extracted and timed again, and its SPEF and timing models are written from it.
+     - final report of the ECO's stage (setup at SS +3.5 ps against +3.7 ps released, with the link margin); sign-off of the ECO's top (slack, corners); ``make mre_top_eco1-flat-timing``
+   * - E5
+     - The plan said no pin changes, but the top's abstract gives its M9 straps as supply pins, so the hand-off LEF changes.
+     - low
+     - The plan states that the abstract gains the restored straps and loses the edge straps.
+     - ``make mre_top_eco1-handoff``
+   * - E6
+     - A restored strap without V8 arrays would still pass the strap check, which reads positions and pads only.
+     - low
+     - The stage stops unless each restored strap gets as many V8 arrays as the strap already in its group (25 each).
+     - ECO stage log (625 arrays on 25 straps); sign-off of the ECO's top (ir, lvs, drc)

@@ -432,6 +432,41 @@ The flow therefore moves such cells under the row's last strap pair after the tr
 The top's map draws each slice's current evenly from its landing pins, where sign-off joins a slice's pins into one node, so the map's worst lies at ``u_slice0`` on VSS, whose south-west is farthest from a VSS bump, and sign-off's at the VTEP banks.
 Run in sign-off's solver with sign-off's sources, M8 and M9 resistances and power, the map reads 1.640% on VDD and 1.524% on VSS at the workload, at the banks.
 
+M9 strap ECO
+------------
+
+The grid script asks for three M9 straps of each net beside every bump column, but in the routed top of Release 1.1 the grid generator dropped the middle strap of most groups and drew two straps at the die's edges that no pad reaches (see Bumps).
+Every milliampere from the bumps passes through these straps, so Release 1.2 restores them by a metal-only ECO on the released top's final database.
+The RTL and the flow's scripts stay as released, so that the flow still rebuilds the database of Release 1.1, and the ECO is a stage of its own on a copy of it (``flow/mre_top/eco_straps.tcl``, ``make mre_top_eco1-final``).
+
+The stage finds the pads, the M9 straps and the M8 straps in the database by their layer, net and shape.
+A pad is the set of 1.8 x 16 um north-south bars of one net around a bump, and its centre gives the bump column.
+A strap is a north-south M9 bar, 1.8 um wide and longer than twice a pad, so that the pads' east-west bars, 25.4 um long, are never taken for straps.
+For every column and net the stage compares the straps found with the grid plan's three positions, centred 13.5 um west of the column for VDD and 13.5 um east of it for VSS at a 3 um pitch, and adds each strap that is missing.
+
+.. list-table:: Restored and removed M9 straps
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Shape
+     - Rule
+   * - restored strap
+     - A north-south bar of 1.8 um, centred on the missing position, with the same south and north ends as the other straps of its group. It lies 1.2 um from each neighbour of its group, where the kit's M9 spacing table asks 1.0 um between two bars of 1.0 um or wider that run side by side for 1.8 um or more, and it is no wider than M9's 2 um. The east-west bars of the pads of its own net already run over its position, so it joins those pads, and the nearest shape of the other net is a pad's north-south bar 1.6 um beyond the group's outer strap, as before.
+   * - V8 arrays
+     - At every crossing of a restored strap with an M8 strap of its own net, the stage places the via array that the nearest strap of the net has on the same M8 strap, at the same place relative to its strap (cuts at the grid's 0.114 um pitch over the 1.8 x 2 um crossing, two cuts or more as the 2 um M8 strap asks). Each restored strap must get as many arrays as the strap already in its group has, 25 in each case, or the stage stops. The arrays of neighbouring straps stand 1.2 um apart, far beyond V8's 0.057 um cut spacing.
+   * - edge straps
+     - The VSS strap at x = 1.106 um and the VDD strap at x = 621.106 um continue the 50 um pattern beyond the outer columns. The other net's group lies between each of them and the nearest pad of their own net, so no pad can reach them without crossing that group. The stage removes them and their V8 arrays. The M8 straps under them stay and are fed from the straps of the outer columns. An edge strap joined the ends of its net's 25 M8 straps, which are 48 um stubs beyond the outer group, so its removal can raise the drop at the die's west and east edges slightly, and the ECO's drop runs and maps are read there too.
+
+Nothing else changes: every cell, signal wire, signal pin and port, the layers M1 to M8 with the vias V1 to V7, and the pads themselves.
+The supply pins of the top's abstract follow its M9 straps, so the hand-off LEF gains the restored straps and loses the two edge straps.
+The top's signal wires end at M7, and M9 carries only VDD and VSS, but the extraction rules couple M7 to M9 across M8's gaps, so the ECO's layout is extracted and timed again, and its SPEF and timing models are written from it.
+The stage writes its own database, DEF and GDS, and the final report, the GDS merge, the views and the hand-off are built again from it (``make mre_top_eco1-handoff``).
+``scripts/check_top_straps.py`` reads the ECO's DEF and passes only when every column has three straps of each net at the plan's positions and every M9 strap is reached by a pad bar of its own net.
+
+The drop budget is unchanged: 2.0% at the workload for each rail of the top.
+With the middle straps added to a copy of the Release 1.1 layout, the drop map read 9% less and OpenROAD's analysis with sign-off's settings 6% less, which puts sign-off's 1.596% on VDD and 1.530% on VSS near 1.50% and 1.44%.
+The ECO's sign-off configuration (``signoff/mre_top_eco1.toml``) holds each rail at least 5% below Release 1.1, at 1.516% on VDD and 1.453% on VSS, besides the top's own limits, and compares the ECO's layout with the released one with every layer up to M8 and every via up to V7 held unchanged.
+
 Clocks
 ======
 
