@@ -88,8 +88,16 @@ $(eco1)/manifest.sum: $(addprefix $(eco1_handoff)/,$(call handoff_files,mre_top)
 $(eco1_handoff)/manifest.json: $(eco1)/manifest.sum
 	python3 scripts/view_manifest.py --level mre_top --out $@ $(addprefix $(eco1_handoff)/,$(call handoff_files,mre_top))
 
-# picture of the ECO's routed top
-mre_top_eco1-image: doc/images/mre_top_eco1_routed.png
+# pictures of the ECO's routed top, and of M9 before and after the ECO
+mre_top_eco1-image: doc/images/mre_top_eco1_routed.png doc/images/mre_top_m9.png doc/images/mre_top_eco1_m9.png
+
+doc/images/mre_top_m9.png: $(BUILD)/mre_top/final/mre_top.def eco/image_m9.tcl
+doc/images/mre_top_eco1_m9.png: $(eco1_final).def eco/image_m9.tcl
+doc/images/mre_top_m9.png doc/images/mre_top_eco1_m9.png:
+	@mkdir -p $(@D)
+	IMAGE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(mre_top_MACRO_LEFS)' IMAGE_DEF=$< IMAGE_PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit eco/image_m9.tcl
+	convert $@ -resize '800x>' -colors 16 $@
 
 doc/images/mre_top_eco1_routed.png: $(eco1_final).def flow/mre_top/image.tcl
 	@mkdir -p $(@D)
