@@ -11,12 +11,17 @@ def = "build/mre_top_eco1/final/mre_top.def"
 gds = "build/mre_top_eco1/final/mre_top.gds"
 
 # The ECO adds M9 straps and their V8 arrays to the released top and
-# removes two M9 straps that no pad reaches. Everything below M9 stays.
+# removes two M9 straps that no pad reaches. A V8 array lands on M8, so
+# every array added or removed counts as a change of its supply net on M8,
+# although the M8 straps themselves stay as they were. The supply nets are
+# therefore excepted; with M8 left out, the same comparison passes without
+# the exception (Release 1.2).
 [frozen]
 start = "build/mre_top/final/mre_top.def"
 keep = ["logic", "netlist", "placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "V1", "V2", "V3", "V4", "V5", "V6", "V7"]
-reason = "metal-only ECO on M9 and V8 of the released top"
+except = ["VDD", "VSS"]
+reason = "metal-only ECO on M9 and V8 of the released top; the V8 arrays' landings on the unchanged M8 straps are its only M8 shapes"
 
 # the hardened slice, by its own level's hand-off views
 [[macro]]
