@@ -125,6 +125,7 @@ utilizations measured on the routed levels, are in `runs/README.rst`.
 | `views/` | macro models, and the generated views of the two-port header-buffer memory |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, routing and ECO scripts for each level |
+| `eco/` | the top's metal-only M9 ECO on the released database (Release 1.2), with its make rules |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/` | the project's own checks and the view generator |
 | `doc/` | specification, interface, integration manual, design review |
@@ -142,9 +143,11 @@ you want results to outlive it.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: unit tests, the reset simulation, both levels through detailed routing to their final databases, sign-off's function and early checks at both levels, the proofs of the two mutants that no port shows, equivalence of both final netlists, scan shift of every chain at both levels, and the project's floorplan, slack, DRC, SLVT, grid and utilization checks |
-| `make signoff` | both levels rebuilt to GDS and views, the whole sign-off of each, and every project check (flat timing and the drop maps too); it takes hours and runs outside CI |
+| `make signoff` | both levels rebuilt to GDS and views as released, the top's M9 ECO applied, the whole sign-off of the slice and of the ECO's top, and every project check on both tops (flat timing and the drop maps too); it takes hours and runs outside CI |
 | `make mre_slice-views`, `make mre_top-views` | a level from RTL to its routed database, GDS, LEF and timing models |
 | `make mre_slice-handoff`, `make mre_top-handoff` | every view of a level in its hand-off folder: database, DEF, GDS, LEF, timing models and SPEF for each corner, netlist, SDC for each mode, scan chains and a manifest |
+| `make mre_top_eco1-final`, `make mre_top_eco1-handoff` | the top's M9 ECO on its released final database, with its own database, DEF, GDS and final report, and its hand-off folder with every view |
+| `make mre_top_eco1-targets` | the project's checks on the ECO's top: straps (and the released top failing them), netlist against the released one, slack and router DRC, grid, equivalence, scan shift, flat timing, slice clocks, drop maps, SLVT share and hand-off |
 | `make flat-timing`, `make slice-clock-offset`, `make ir-maps`, `make utilization` | flat timing across both levels, the layout flow's slice clock estimate against it, drop maps of both rails at 1.25 times peak, utilization |
 
 The test command is `make ci`, which `.ci/run` calls.
