@@ -62,7 +62,7 @@ mre_top_eco1,exceptions,10
 mre_top_eco1,hold_slack_ns,0.00481
 mre_top_eco1,max_delays_ns,0.69
 mre_top_eco1,period_ns,0.69
-mre_top_eco1,power_mw,49.5856
+mre_top_eco1,power_mw,239.249
 mre_top_eco1,setup_slack_ns,0.029917
 mre_top_eco1,synth_cells,21803
 mre_top_eco1,timed_endpoints,37962
