@@ -13,6 +13,7 @@ WINDOW_UM = 10.0
 # A window drawn twice is clipped alike and gives the same centre, and
 # neighbouring windows lie 5 um or more apart.
 SAME_UM = 2.0
+STRAP_HALF_UM = 0.9
 
 
 def centre(path):
@@ -39,6 +40,8 @@ def centre(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--windows", type=int, required=True, help="windows on the die, as the drc check reports")
+    parser.add_argument("--strap-x", type=float, nargs="*", default=[],
+                        help="centres (um) of north-south straps, 1.8 um wide, whose windows are counted")
     parser.add_argument("folders", nargs="+", help="drc folders of the runs")
     args = parser.parse_args()
 
@@ -63,8 +66,16 @@ def main():
                 distinct.append((x, y))
                 new += 1
         print(f"{folder}: {len(centres)} windows, {new} not drawn before")
+        if args.strap_x:
+            holding = [x for x, _y in centres if any(abs(x - strap) < WINDOW_UM / 2 + STRAP_HALF_UM
+                                                     for strap in args.strap_x)]
+            print(f"{folder}: {len(holding)} windows hold one of the {len(args.strap_x)} straps")
     share = 100.0 * len(distinct) / args.windows
     print(f"together: {len(distinct)} of {args.windows} windows, {share:.1f}% of the die")
+    if args.strap_x:
+        holding = [x for x, _y in distinct if any(abs(x - strap) < WINDOW_UM / 2 + STRAP_HALF_UM
+                                                  for strap in args.strap_x)]
+        print(f"together: {len(holding)} windows hold one of the {len(args.strap_x)} straps")
     return 0
 
 
