@@ -12,13 +12,14 @@ The header and copy links of the four egress pipes leave by the south edge, and 
 The block routes on M1 to M7, uses M8 and M9 for power alone, and takes its supply from a bump array on M9.
 Its ports, registers and behaviour are specified in Kittiwake-MRE Interface, and its design in Kittiwake-MRE Specification.
 
-Both levels are signed off: the slice's release run of sign-off and the top's third release run, started once the slice's run had ended, ended SIGNOFF PASS (Release 1.0).
+The top that is handed off is the released top of Release 1.1 with its M9 straps restored by a metal-only ECO (see M9 strap ECO), and it is signed off under its own configuration (Release 1.2).
 
 Hand-off views
 --------------
 
 ``make mre_slice-handoff`` and ``make mre_top-handoff`` build every view of a level into the level's hand-off folder, from the RTL on where nothing is built yet.
 The top's target builds the slice's views first, since the top is laid out on them.
+``make mre_top_eco1-handoff`` builds the same files for the top after its M9 ECO into that ECO's own hand-off folder, and these are the top's views of Release 1.2.
 Each folder holds the files below, where LEVEL is ``mre_slice`` or ``mre_top``.
 
 .. list-table:: Hand-off folder
@@ -413,7 +414,7 @@ M9 allows no shape wider than 2 um (rule M9.W.5), so the pads and straps are bui
 Each pad is five north-south bars crossed by five east-west bars, 3.55 um apart, and the bump contacts its five north-south bars.
 Beside every column run three M9 straps of each net at a 3 um pitch, centred 13.5 um west of the column for VDD and 13.5 um east of it for VSS.
 The east-west bars of a VDD pad run west over the three VDD straps, and those of a VSS pad run east over the three VSS straps, so each pad joins only its own net.
-In the routed top of Release 1.0 the grid generator left out the middle strap of each group, 1.2 um from its neighbours, and drew only the middle one of the VDD group west of the first column; it also drew a VSS strap at x = 1.1 um and a VDD strap at x = 621.1 um that no pad reaches.
+The grid generator leaves out the middle strap of each group, 1.2 um from its neighbours, draws only the middle one of the VDD group west of the first column, and draws a VSS strap at x = 1.1 um and a VDD strap at x = 621.1 um that no pad reaches. The ECO of Release 1.2 restores the 25 missing straps and removes the two edge straps on the routed database (see M9 strap ECO), so the top that is handed off has three straps of each net beside every column.
 M8 straps of 2 um, each net every 12.5 um, cross the M9 straps and carry the current east and west to the M7 straps.
 
 Drop
@@ -423,10 +424,10 @@ The static drop limit is 3% at 1.25 times the peak-workload power from the bumps
 It is shared as 2.5% for the top and 0.5% for the slice, which is 2.0% and 0.4% at the workload's own power.
 The package and the chip's own grid up to the bumps are outside this budget.
 At the workload power, the slice fed only at its M7 landings drops 0.366% on VDD and 0.378% on VSS.
-The top fed at its pads, with the slices drawing their current at their landing pins, drops 1.601% on VDD and 1.471% on VSS (sign-off, Release 1.0).
+The top fed at its pads, with the slices drawing their current at their landing pins, drops 1.502% on VDD and 1.451% on VSS after the M9 strap ECO, against 1.596% and 1.530% before it (sign-off, Release 1.2 and Release 1.1).
 Both meet their limits.
-The project's drop maps at 1.25 times peak read 2.07% on VDD and 2.18% on VSS for the top and 0.47% and 0.45% for the slice (``make ir-maps``, Release 1.1).
-Their sum bounds the drop from a bump to any slice cell and is 2.54% on VDD and 2.63% on VSS, against 3%.
+The project's drop maps at 1.25 times peak read 1.97% on VDD and 2.08% on VSS for the ECO's top (2.07% and 2.18% before it) and 0.47% and 0.45% for the slice (``make mre_top_eco1-ir``, Release 1.2).
+Their sum bounds the drop from a bump to any slice cell and is 2.44% on VDD and 2.53% on VSS, against 3%.
 A clock cell beyond the last M5 strap pair of its row, where the row ends at a macro's halo, draws its current along the rail stub from one side, and one ``BUFx16f`` there read 2.75% in the top's map before it moved.
 The flow therefore moves such cells under the row's last strap pair after the tree is built (four cells in Release 1.1), and leaves every other clock cell where the tree builder placed it.
 The top's map draws each slice's current evenly from its landing pins, where sign-off joins a slice's pins into one node, so the map's worst lies at ``u_slice0`` on VSS, whose south-west is farthest from a VSS bump, and sign-off's at the VTEP banks.

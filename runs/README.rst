@@ -383,6 +383,102 @@ figures use ideal clocks. Each record gives the paths, causes and fixes.
      - not run
      - 31,836 um2
      - Release 1.1
+   * - top M9 ECO stage
+     - ``mre_top``
+     - 20
+     - 25 M9 straps added with 625 V8 arrays, 2 removed with 50; final report, GDS and views rebuilt; strap check passes, the released top fails it
+     - 40,463 (netlist byte-equal)
+     - +3.5 (flow, with link margin)
+     - 0
+     - +5.2
+     - not routed again
+     - 0 (router, signal wires unchanged)
+     - 195,479 um2
+     - Release 1.2
+   * - first whole run, ECO's top
+     - ``mre_top``
+     - 20
+     - ``--record``: 28 passed, failed frozen (V8 landings on M8) and levels (no slice run yet), 2 hours 12 minutes
+     - 40,463
+     - +29.9
+     - 0
+     - +4.8
+     - 0
+     - 0 (drc, 404 of 2,016 windows)
+     - 195,479 um2
+     - Release 1.2
+   * - frozen trials, ECO's top
+     - ``mre_top``
+     - 20
+     - ``--only frozen``: exception by via name fails; M8 left out passes; supply nets excepted passes
+     - 40,463
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not run
+     - 195,479 um2
+     - Release 1.2
+   * - drc review draws, ECO's top
+     - ``mre_top``
+     - 20
+     - ``--only drc``, seeds 1 and 2: both pass; 154 and 158 windows hold a restored strap
+     - 40,463
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0 (404 windows each)
+     - 195,479 um2
+     - Release 1.2
+   * - release run, slice
+     - ``mre_slice``
+     - 20
+     - ``signoff run --release``: SIGNOFF PASS, 29 checks, 52 minutes
+     - 49,348
+     - +31.3
+     - 0
+     - +6.4
+     - 0
+     - 0 (drc, 71 of 352 windows)
+     - 31,836 um2
+     - Release 1.2
+   * - power record, ECO's top
+     - ``mre_top``
+     - 20
+     - ``--only power,levels --record``: 239.25 mW with the slices' own runs
+     - 40,463
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not run
+     - 195,479 um2
+     - Release 1.2
+   * - release run, ECO's top
+     - ``mre_top``
+     - 20
+     - ``signoff run --release``: SIGNOFF PASS, 31 checks, 2 hours 8 minutes; drop 1.502% and 1.451%
+     - 40,463
+     - +29.9
+     - 0
+     - +4.8
+     - 0
+     - 0 (drc, 404 of 2,016 windows)
+     - 195,479 um2
+     - Release 1.2
+   * - ``make signoff``, clean checkout
+     - both
+     - 20
+     - started on a fresh clone, moved to ``8eae327``; rebuilt both levels and the ECO, still in the slice's sign-off when recorded, not finished
+     - 49,348 and 40,463
+     - see stage
+     - see stage
+     - see stage
+     - 0
+     - see stage
+     - 31,836 and 195,479 um2
+     - Release 1.2
 
 Residence per level change (R2): the VTEP round trip took a sixth cycle
 (Top, first routed layout), and one-copy packets now start every 1.151 cycles

@@ -10,36 +10,37 @@ state allow. The slices share a source-VTEP table and a segment table at the top
 The design is built in ASAP7 for 1.45 GHz at the slow corner: the slice is
 hardened once and placed four times, with 40 SRAM macros in all.
 
-![The routed top level: four slices along the south edge, the eight banks in the north band](doc/images/mre_top_routed.png)
+![The routed top level: four slices along the south edge, the eight banks in the north band](doc/images/mre_top_eco1_routed.png)
 
-Both levels are signed off: `signoff run --release` on the layouts of
-Release 1.1 ended SIGNOFF PASS at the slice (29 checks) and at the top
-(30 checks, started after the slice's run had ended). Flat timing
-across both levels, with the four slice clocks balanced to the top's, the
-drop maps and every other project check pass on the same layouts
-(Release 1.1).
+Both levels are signed off: `signoff run --release` ended SIGNOFF PASS at
+the slice (29 checks) and at the top of Release 1.2, the released top of
+1.1 with its M9 straps restored by a metal-only ECO (31 checks,
+started after the slice's run had ended). Flat timing across both levels,
+with the four slice clocks balanced to the top's, the drop maps and every
+other project check pass on the ECO's top (Release 1.2).
 
 ## Targets and results
 
-Figures are from the layouts of commit `982760d`, whose flow inputs the
-release commit leaves unchanged, in the runs named. Each run is recorded
-in `runs/` under the title given.
+Figures are from the layouts that the release commit of 1.2 builds, in the
+runs named: the slice and the top as released in 1.1 (flow inputs of
+`982760d`, unchanged since), and the top after its M9 ECO. Each run is
+recorded in `runs/` under the title given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 1.45 GHz (690 ps) at SS | met at both levels and flat | Release 1.1 |
-| Setup and hold, slice | met at SS with OCV, hold also at FF, every mode | sign-off: setup +31.3 ps (SS), hold +6.4 ps (FF), func and shift; clock slew 33.5 ps at TT (limit 60) | Release 1.1 (`signoff run --release`, slice) |
-| Setup and hold, top | met at SS with OCV, hold also at FF, every mode | sign-off: setup +29.9 ps (SS), hold +4.8 ps (FF), func and shift, slices by their timing models; the layout flow keeps 60 ps more on the link inputs | Release 1.1 (`signoff run --release`, top) |
-| Flat timing, top with four slice netlists | met at SS and FF, both modes | func: setup +16.2 ps (SS), hold +5.2 ps (FF); shift: setup +288.0 ps, hold +5.2 ps | Release 1.1 (`make flat-timing`) |
-| Slice clocks at the top, read flat | each slice's mean register arrival within 10 ps of the top's at SS, the four within 10 ps | +1.2 to +2.4 ps, spread 1.1 ps (at FF, not balanced: +1.9 to +12.0 ps) | Release 1.1 (`make flat-timing`) |
-| Static IR drop | 3% at 1.25 times peak; at 1x 2.0% top and 0.4% slice | sign-off at 1x: top 1.60% VDD and 1.53% VSS, slice 0.366% VDD and 0.378% VSS; project maps at 1.25x: top 2.07% and 2.18%, slice 0.47% and 0.45%, bumps to a slice cell at most 2.54% and 2.63% | Release 1.1 (release runs; `make ir-maps`) |
-| SLVT share | at most 32% of cells | slice 5.7%, top 13.3%, whole design 7.0% of 237,855 (final netlists) | Release 1.1 (`make slvt-share`) |
-| Outline | slice at most 33,700 um2, top at most 195,480 um2 | slice 150.012 x 212.22 um (31,836 um2), top 625.212 x 312.66 um (195,479 um2) | Release 1.1 (sign-off goals) |
-| Partition grid | continuous with the top's straps in every placement | every M5 and M6 strap continued in all four placements; sign-off's grid check passes at both levels | Release 1.1 (`make mre_top-grid-check`, sign-off grid) |
-| Copy rate, workload | at least 99% | 100% | Release 1.1 (sign-off bench) |
-| Table reads, workload | at least 99% | 100% | Release 1.1 (sign-off bench) |
-| First copy, no contention | at most 24 cycles | 21 cycles, plus 1 for each wholly dropped node | Release 1.1 (sign-off bench) |
-| Start interval x contexts | at most 24 cycles | 1.151 x 20 = 23.0 | Release 1.1 (sign-off bench) |
+| Clock | 1.45 GHz (690 ps) at SS | met at both levels and flat | Release 1.2 |
+| Setup and hold, slice | met at SS with OCV, hold also at FF, every mode | sign-off: setup +31.3 ps (SS), hold +6.4 ps (FF), func and shift; clock slew 33.5 ps at TT (limit 60) | Release 1.2 (`signoff run --release`, slice) |
+| Setup and hold, top | met at SS with OCV, hold also at FF, every mode | sign-off: setup +29.9 ps (SS), hold +4.8 ps (FF), func and shift, slices by their timing models; the layout flow keeps 60 ps more on the link inputs | Release 1.2 (`signoff run --release`, ECO's top) |
+| Flat timing, top with four slice netlists | met at SS and FF, both modes | func: setup +15.8 ps (SS), hold +5.2 ps (FF); shift: setup +288.0 ps, hold +5.2 ps | Release 1.2 (`make mre_top_eco1-flat-timing`) |
+| Slice clocks at the top, read flat | each slice's mean register arrival within 10 ps of the top's at SS, the four within 10 ps | +1.1 to +2.2 ps, spread 1.1 ps (at FF, not balanced: +1.9 to +11.9 ps) | Release 1.2 (`make mre_top_eco1-flat-timing`) |
+| Static IR drop | 3% at 1.25 times peak; at 1x 2.0% top and 0.4% slice | sign-off at 1x: top 1.50% VDD and 1.45% VSS (1.1: 1.60% and 1.53%), slice 0.366% VDD and 0.378% VSS; project maps at 1.25x: top 1.97% and 2.08%, slice 0.47% and 0.45%, bumps to a slice cell at most 2.44% and 2.53% | Release 1.2 (release runs; `make mre_top_eco1-ir`) |
+| SLVT share | at most 32% of cells | slice 5.7%, top 13.3%, whole design 7.0% of 237,855 (final netlists) | Release 1.2 (`make mre_top_eco1-targets`) |
+| Outline | slice at most 33,700 um2, top at most 195,480 um2 | slice 150.012 x 212.22 um (31,836 um2), top 625.212 x 312.66 um (195,479 um2) | Release 1.2 (sign-off goals) |
+| Partition grid | continuous with the top's straps in every placement; three M9 straps of each net beside every bump column, each reached by a pad | every M5 and M6 strap continued in all four placements; 36 M9 straps of each net, all at their places and reached by their pads; sign-off's grid check passes at both levels | Release 1.2 (`make mre_top_eco1-grid-check`, `make mre_top_eco1-straps`, sign-off grid) |
+| Copy rate, workload | at least 99% | 100% | Release 1.2 (sign-off bench) |
+| Table reads, workload | at least 99% | 100% | Release 1.2 (sign-off bench) |
+| First copy, no contention | at most 24 cycles | 21 cycles, plus 1 for each wholly dropped node | Release 1.2 (sign-off bench) |
+| Start interval x contexts | at most 24 cycles | 1.151 x 20 = 23.0 | Release 1.2 (sign-off bench) |
 
 Figures that rest on the kit's typical-only SRAM views or on the generated
 two-port memory view are estimates.
@@ -52,15 +53,19 @@ that the plan assumed.
 
 ### Sign-off
 
-The slice's release run of Release 1.1 passed all 29 checks that apply in
-40 minutes, with the figures of 1.0 (its layout is unchanged): drop 0.366%
-and 0.378% fed at the top's M7 landings, clock slew 33.5 ps at TT, die
-31,836 um2. The top's release run, started once the slice's had ended,
-ended SIGNOFF PASS with all 30 checks passed in 1 hour 10 minutes
-(timing audit 70 minutes, drc 48 minutes on 404 of 2,016 windows): setup
-+29.9 ps at SS, hold +4.8 ps at FF, drop 1.60% on VDD and 1.53% on VSS,
-clock slew 27.4 ps at TT and power 239.25 mW. The figures of both levels
-are in `runs/signoff.csv`.
+The slice's release run of Release 1.2 passed all 29 checks that apply in
+52 minutes, with the figures of 1.0 and 1.1 (its layout is unchanged):
+setup +31.3 ps at SS, hold +6.4 ps at FF, drop 0.366% and 0.378% fed at
+the top's M7 landings, clock slew 33.5 ps at TT, die 31,836 um2. The ECO's
+top was judged by its own configuration, `signoff/mre_top_eco1.toml`, with
+the top's locked limits, a frozen comparison with the released top and
+the ECO's drop goal. Its release run, started once the slice's had ended,
+ended SIGNOFF PASS with 31 checks passed in 2 hours 8 minutes: setup +29.9 ps at SS, hold +4.8 ps at FF, drop 1.50% on
+VDD and 1.45% on VSS (1.1: 1.60% and 1.53%), clock slew 27.4 ps at TT,
+power 239.25 mW, no cell added, removed, resized or moved. The released
+top's own sign-off is not run again, since the ECO's top replaces it and
+the frozen check compares the two. The figures of both levels are in
+`runs/signoff.csv`.
 `signoff/pending` lists no sign-off item; its two rows are read by the
 project's placement-stage slack check, since both placements, before timing
 repair and with ideal clocks, miss (the slice by 178.5 ps with its 70 ps
@@ -68,7 +73,7 @@ port margins, the top by 31.7 ps on its register port's read path), and
 both routed levels meet timing.
 
 What stays open, or was not done, is listed here and in the run records
-(Release 1.1; Release 1.0, What was not run):
+(Release 1.2; Release 1.1; Release 1.0, What was not run):
 
 - The top's drop map reads 1.746% on VSS at 1x against sign-off's 1.471%
   (1.0 layouts), with its worst at `u_slice0` where sign-off's lies at the
@@ -79,14 +84,15 @@ What stays open, or was not done, is listed here and in the run records
   model, sources, M8 and M9 resistances and power, the map reads 1.640% on
   VDD and 1.524% on VSS, at the banks. The map keeps the spread current,
   which errs on the safe side.
-- Beside most bump columns the top's grid has two M9 straps of each net,
-  not three: the grid generator drops the middle strap of each group, 1.2 um
-  from its neighbours, and leaves a VSS strap at x = 1.1 um and a VDD strap
-  at 621.1 um that no pad reaches. With the middle straps added to a copy of
-  the layout, the map reads 9% less drop and the run with sign-off's
-  settings 6% less. A 4 um strap pitch with the groups 14.5 um from their
-  column keeps three straps in a scratch grid run; it has not been routed or
-  run through drc, and the grid is unchanged.
+- The grid script still drops the middle M9 strap of most groups, and
+  draws two edge straps that no pad reaches, in a fresh build of the top's
+  flow; the ECO of Release 1.2 restores and removes them on the database,
+  since the flow's scripts stay as released. A derivative would fix the
+  grid script itself (a 4 um strap pitch kept three straps in a scratch
+  grid run of Release 1.1).
+- The frozen comparison of the ECO excepts the supply nets, since each V8
+  array lands on M8 and counts as an M8 change of its net. With M8 left
+  out, the comparison passes without the exception (Release 1.2).
 - The slices are balanced at the slow corner only; at the fast corner they
   see the clock 1.9 to 12.0 ps after the top's registers. The layout flow's
   estimate reads the slices 3.1 to 4.3 ps later than flat timing and aims
@@ -97,8 +103,11 @@ What stays open, or was not done, is listed here and in the run records
   top). The estimate keeps the model's mean, since the flow's inputs stay
   as released.
 - The drc check runs the deck on a drawn share of each level's windows.
-  The release draw and two review draws together covered 144 of the
+  At 1.1 the release draw and two review draws together covered 144 of the
   slice's 352 windows and 755 of the top's 2,016, with no violation.
+  On the ECO's top, the record run's draw and two review draws covered 758
+  of 2,016 windows, 300 of them holding a restored strap, with no
+  violation (Release 1.2).
 - The proofs for the stuck context writes (`context_order`, `context_meta`)
   assume the slice's order of a context's steps (alloc, VNI, VTEP, segment,
   release) rather than prove it, and `context_order` and `header_write`
@@ -151,6 +160,33 @@ you want results to outlive it.
 | `make flat-timing`, `make slice-clock-offset`, `make ir-maps`, `make utilization` | flat timing across both levels, the layout flow's slice clock estimate against it, drop maps of both rails at 1.25 times peak, utilization |
 
 The test command is `make ci`, which `.ci/run` calls.
+
+## Release 1.2
+
+Release 1.2 restores the top's M9 straps by a metal-only ECO on the
+released top of 1.1. The grid generator had dropped the middle strap of
+most groups beside the bump columns (two of each net where the grid script
+asks for three) and drawn a VSS strap at x = 1.1 um and a VDD strap at
+621.1 um that no pad reaches. The ECO (`eco/mre_top_eco1.tcl`) reads the
+top's final database, finds pads, straps and via arrays by query, adds the
+25 missing straps with 25 V8 arrays each and removes the two edge straps
+with their arrays. No cell, signal wire or layer below M9 changes, and the
+ECO's netlist is byte-equal to the released one. Its plan is in
+Kittiwake-MRE Integration (M9 strap ECO), and its review gave E1 to E6
+(Kittiwake-MRE Design Review).
+
+The RTL, the flow's scripts and the slice are those of 1.1: the flow still
+rebuilds the final DEFs of 1.1 (`91c47c37…` and `e700c829…`), and the
+ECO's final DEF is `17f6aa7c…`. The ECO has its own sign-off
+configuration, `signoff/mre_top_eco1.toml`, with the top's locked limits,
+a frozen table against the released top and a goal 5% below 1.1's drop.
+Release 1.1 can still be built from commit `833db0a`. The run record
+(Release 1.2) gives each run with its figures.
+
+`make signoff` from a fresh clone of the release commit was started but had
+not finished when Release 1.2 was recorded (it had rebuilt both levels and
+applied the ECO); it stays to be run. The release runs and
+`make mre_top_eco1-targets` passed on the same layouts (Release 1.2).
 
 ## Release 1.1
 
