@@ -248,6 +248,7 @@ Header and copy links
 
 ``hdr_ready`` is high while a context is free and the slice is out of reset, and it does not depend on ``hdr_valid``.
 The slice places no rule on ``hdr_valid``, which may fall without a transfer.
+``hdr_data`` and ``hdr_meta`` are taken only at a transfer and may change at any other edge.
 ``hdr_ready`` may also be low for a cycle while a VNI bucket is written.
 
 Once ``cp_valid`` is high, it stays high and ``cp_hdr`` and ``cp_desc`` stay unchanged until the copy transfers.
@@ -601,6 +602,7 @@ Counters
 
 Each slice has eight 32-bit counters.
 They wrap, are cleared by a core reset and are read as COUNTk_c.
+A counter includes a header or copy transfer from the third cycle after it, and every event of a packet once the packet has retired.
 
 .. list-table::
    :header-rows: 1
@@ -675,6 +677,7 @@ Register map
 
 ``cfg_addr`` is a word address.
 Unmapped addresses read 0 and ignore writes, a write to a read-only register is ignored, and a write-only register reads 0.
+Bits that a register does not define read 0 and are ignored on a write.
 Every access is acknowledged.
 No register clears on a read, and a repeated write or commit writes the same value, so every access may be performed twice without harm.
 
