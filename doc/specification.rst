@@ -129,8 +129,8 @@ First-copy latency is counted in ``core_clk`` edges from the edge at which the h
 For a packet whose first node holds a passing member, without contention at the top and with a copy link free of earlier packets' copies, the latency is 21 cycles against the required bound of 24 (latency run, Testbench, coverage and mutants).
 
 No design meets a fixed bound for any number of dropped nodes, so the bound holds for that condition only.
-Each node ahead of the first passing member that is wholly dropped adds a fixed cost of ``D`` cycles, the time to read, filter and discard one node, which does not depend on the packet.
-The latency run measures ``D`` = 1 cycle (Testbench, coverage and mutants).
+A wholly dropped node costs ``D`` cycles wherever it stands in the list, the time to read, filter and discard one node, which does not depend on the packet.
+The latency run measures ``D`` = 1 cycle ahead of the first passing member, and the walk_rate test in the one_copy run the same cost between passing nodes (Testbench, coverage and mutants).
 A packet with n such nodes therefore has its first copy within 21 + n cycles without contention.
 
 Copies leave a slice in acceptance order at one a cycle, so an earlier packet's copies also delay the first copy.
@@ -675,6 +675,12 @@ It is written from this specification and Kittiwake-MRE Interface, not from the 
    * - one_copy
      - One-member flood lists without contention.
      - ``FIGURE start_interval``, the mean cycles between accepted headers of the slowest slice in the steady window, and ``FIGURE contexts`` (the product must be 24 or less)
+   * - one_free
+     - After one_copy and a core reset, in the same run: ``cp_ready`` held low and ``CONTEXTS`` - 1 headers accepted on every slice, then no header offered. ``hdr_ready`` must stay high in each of 24 cycles, a header offered then must transfer at its first edge, and ``hdr_ready`` must then be low.
+     - nothing
+   * - walk_rate
+     - After one_free and a core reset, in the same run: single packets on lists of two to eight nodes whose passing members number 0 to 4, four fixed lists (among them 3, 1, 1, 2, 1, 4 and lists alternating two and one) and 16 random ones. The copies of each must transfer at consecutive edges but for ``D`` for each wholly dropped node after the first passing member.
+     - nothing
    * - flood_all
      - One flow flooded to all four pipes at once. Checks that request combining keeps each slice's start interval.
      - nothing

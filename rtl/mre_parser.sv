@@ -67,8 +67,11 @@ module mre_parser
   end
 
   // allocator
-  // hdr_valid reaches only accept_q, so the ready flop counts the header
-  // offered in this cycle as taken whenever hdr_ready is high.
+  // The ready flop looks one header ahead: after a transfer in this cycle
+  // (hdr_valid && hdr_ready) it stays high only while a second context is
+  // free, and otherwise while one is. hdr_valid reaches only accept_q and
+  // that select, both in front of flops, so hdr_ready does not depend on
+  // hdr_valid within a cycle.
   logic [CTX_W-1:0] occupancy_q;
   logic [CTX_W-1:0] occupancy_next;
   logic [CTX_W-1:0] pointer_q;
@@ -76,7 +79,7 @@ module mre_parser
 
   always_comb begin
     occupancy_next = occupancy_q + CTX_W'(accept_q) - CTX_W'(release_valid);
-    if (hdr_ready) begin
+    if (hdr_valid && hdr_ready) begin
       ready_next = occupancy_next < CTX_W'(CONTEXTS - 1);
     end else begin
       ready_next = occupancy_next < CTX_W'(CONTEXTS);

@@ -223,6 +223,8 @@ module mre_tb;
   int packets_across_writes = 0;
   int latency_dropped [$];
   int latency_dropped_nodes [$];
+  bit walk_recording = 1'b0;
+  longint walk_cycles [4][$];
 
   // traffic sources and copy sinks
   flow_t send_queue [4][$];
@@ -3107,6 +3109,183 @@ module mre_tb;
       end
     endtask
 
+    // With one context free and no header offered, hdr_ready stays high, and a header offered then
+    // is taken at its first edge (Kittiwake-MRE Interface, Header and copy links). The copy link is
+    // held so that no context retires.
+    static task automatic test_one_free();
+      bit [31:0] source;
+      bit [23:0] vni;
+      bit [3:0] ready;
+      longint accepted_before [4];
+      int low [4];
+      int waited [4];
+      int taken [4];
+      start_up();
+      disp_write(0, 8'h00);
+      segment_write(13, 64'h0, ~64'h0, 24'h0F1F0D);
+      source = tunnel_source(2, 61, 0, 17);
+      vtep_insert(source, 13);
+      node_write(ALL, 120, member(1'b1, 1'b0, 3, 21'h0F120), 29'b0, 29'b0, 29'b0, 0, 1'b1);
+      vni = 24'h0F1F01;
+      vni_insert(ALL, vni, 16'h0F1F, 120, 1'b1);
+      set_traffic(100, 0);
+      wait_cycles(2);
+      for (int k = 0; k < 4; k++) begin
+        accepted_before[k] = accepted_total[k];
+        for (int i = 0; i < contexts - 1; i++) begin
+          send(k, make_flow(vni, source));
+        end
+      end
+      wait (send_queue[0].size() == 0 && send_queue[1].size() == 0 && send_queue[2].size() == 0 &&
+            send_queue[3].size() == 0);
+      @(posedge core_clk);
+      wait (hdr_valid == '0);
+      wait_cycles(30);
+      for (int k = 0; k < 4; k++) begin
+        low[k] = 0;
+        waited[k] = 0;
+        taken[k] = 0;
+        if (accepted_total[k] - accepted_before[k] != contexts - 1) begin
+          fail($sformatf("slice %0d: took %0d headers with the copy link stopped, expected %0d", k,
+                         accepted_total[k] - accepted_before[k], contexts - 1));
+        end
+      end
+      repeat (24) begin
+        @(posedge core_clk);
+        ready = ready_at_edge();
+        for (int k = 0; k < 4; k++) begin
+          low[k] += !ready[k];
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (low[k] != 0) begin
+          fail($sformatf("slice %0d: hdr_ready low in %0d of 24 cycles with one context free and no header offered",
+                         k, low[k]));
+        end
+        send(k, make_flow(vni, source));
+      end
+      repeat (24) begin
+        @(posedge core_clk);
+        ready = ready_at_edge();
+        for (int k = 0; k < 4; k++) begin
+          waited[k] += hdr_valid[k] && !ready[k];
+          taken[k] += hdr_valid[k] && ready[k];
+          low[k] += !ready[k];
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (taken[k] != 1 || waited[k] != 0) begin
+          fail($sformatf("slice %0d: the header for the last free context was taken %0d times after %0d waiting edges",
+                         k, taken[k], waited[k]));
+        end
+        if (low[k] < 20) begin
+          fail($sformatf("slice %0d: hdr_ready low in only %0d of the 24 cycles after its last context was taken",
+                         k, low[k]));
+        end
+      end
+      drain();
+      for (int k = 0; k < 4; k++) begin
+        check_counters(k, COUNT_ACCEPTED, COUNT_COPIES);
+      end
+    endtask
+
+    // One list for the walk test: passing[i] members of node i pass, and the other places of the
+    // node are empty or hold a member that split horizon or the DF state drops.
+    static task automatic walk_list(int first, int passing [$], bit [23:0] vni, bit [31:0] source, int k);
+      bit [28:0] members [4];
+      int place;
+      int copies;
+      int dropped;
+      int seen_first;
+      int span;
+      copies = 0;
+      dropped = 0;
+      seen_first = 0;
+      foreach (passing[i]) begin
+        for (int m = 0; m < 4; m++) begin
+          case (random_below(3))
+            0: members[m] = 29'b0;
+            1: members[m] = member(1'b1, 1'b0, 5, 21'(random32()));
+            default: members[m] = member(1'b1, 1'b1, 7, 21'(random32()));
+          endcase
+        end
+        for (int p = 0; p < passing[i]; p++) begin
+          do begin
+            place = random_below(4);
+          end while (members[place][28] && members[place][26:21] != 6'd5 && members[place][26:21] != 6'd7);
+          members[place] = member(1'b1, random_below(2) == 0, 8 + 4 * i + place, 21'(random32()));
+        end
+        node_write(ALL, first + i, members[0], members[1], members[2], members[3], first + i + 1,
+                   i == passing.size() - 1);
+        copies += passing[i];
+        if (passing[i] > 0) begin
+          seen_first = 1;
+        end else if (seen_first) begin
+          dropped++;
+        end
+      end
+      vni_update(ALL, vni, vni_entry(vni, 16'h0F2F, first, 1'b1));
+      walk_cycles[k].delete();
+      walk_recording = 1'b1;
+      send_alone(k, make_flow(vni, source));
+      walk_recording = 1'b0;
+      if (walk_cycles[k].size() != copies) begin
+        fail($sformatf("slice %0d: %0d copies of a list of %0d passing members", k, walk_cycles[k].size(), copies));
+        return;
+      end
+      span = int'(walk_cycles[k][copies - 1] - walk_cycles[k][0]) + 1;
+      if (span != copies + DROPPED_NODE_CYCLES * dropped) begin
+        fail($sformatf("slice %0d: %0d copies over %0d edges along nodes passing %p, expected %0d edges", k, copies,
+                       span, passing, copies + DROPPED_NODE_CYCLES * dropped));
+      end
+    endtask
+
+    // Along a list, passing members leave one a cycle whatever the member counts of the nodes
+    // before them, and a wholly dropped node costs DROPPED_NODE_CYCLES wherever it stands
+    // (Kittiwake-MRE Specification, Residence and start interval; First copy).
+    static task automatic test_walk_rate();
+      bit [31:0] source;
+      bit [23:0] vni;
+      int passing [$];
+      int first;
+      int nodes;
+      start_up();
+      disp_write(0, 8'h00);
+      segment_write(14, 64'h20, ~64'h80, 24'h0F2F0E);
+      source = tunnel_source(1, 93, 0, 23);
+      vtep_insert(source, 14);
+      node_write(ALL, 129, member(1'b1, 1'b0, 9, 21'h0F129), 29'b0, 29'b0, 29'b0, 0, 1'b1);
+      vni = 24'h0F2F01;
+      vni_insert(ALL, vni, 16'h0F2F, 129, 1'b1);
+      set_traffic(100, 100);
+      first = 130;
+      passing = '{3, 1, 1, 2, 1, 4};
+      walk_list(first, passing, vni, source, 0);
+      first += passing.size();
+      passing = '{2, 1, 2, 1, 2, 1, 2, 1};
+      walk_list(first, passing, vni, source, 1);
+      first += passing.size();
+      passing = '{3, 0, 1, 4, 0, 0, 2, 1};
+      walk_list(first, passing, vni, source, 2);
+      first += passing.size();
+      passing = '{1, 4, 0, 3, 0, 1, 0, 2};
+      walk_list(first, passing, vni, source, 3);
+      first += passing.size();
+      for (int l = 0; l < 16; l++) begin
+        nodes = 2 + random_below(6);
+        passing.delete();
+        for (int i = 0; i < nodes; i++) begin
+          passing.push_back((i == 0 || i == nodes - 1) ? 1 + random_below(4) : random_below(5));
+        end
+        walk_list(first, passing, vni, source, l % 4);
+        first += nodes;
+      end
+      drain();
+      for (int k = 0; k < 4; k++) begin
+        check_counters(k, COUNT_ACCEPTED, COUNT_DF_DROP);
+      end
+    endtask
+
     static task automatic run_test(string name);
       case (name)
         "workload": bench::test_workload();
@@ -3122,6 +3301,8 @@ module mre_tb;
         "vtep_rows": bench::test_vtep_rows();
         "upper_nodes": bench::test_upper_nodes();
         "segment_queue": bench::test_segment_queue();
+        "one_free": bench::test_one_free();
+        "walk_rate": bench::test_walk_rate();
         default: bench::fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -3176,6 +3357,9 @@ module mre_tb;
       for (int k = 0; k < 4; k++) begin
         if (valid[k] && cp_ready[k]) begin
           bench::check_copy(k);
+          if (walk_recording) begin
+            walk_cycles[k].push_back(cycle);
+          end
         end
         copy_history[k][cycle % 512] = copies_total[k];
       end
