@@ -438,7 +438,7 @@ M9 strap ECO
 
 The grid script asks for three M9 straps of each net beside every bump column, but in the routed top of Release 1.1 the grid generator dropped the middle strap of most groups and drew two straps at the die's edges that no pad reaches (see Bumps).
 Every milliampere from the bumps passes through these straps, so Release 1.2 restores them by a metal-only ECO on the released top's final database.
-The RTL and the flow's scripts stay as released, so that the flow still rebuilds the database of Release 1.1, and the ECO is a stage of its own on a copy of it (``flow/mre_top/eco_straps.tcl``, ``make mre_top_eco1-final``).
+The RTL and the flow's scripts stay as released, so that the flow still rebuilds the database of Release 1.1, and the ECO is a stage of its own on a copy of it (``eco/mre_top_eco1.tcl``, ``make mre_top_eco1-final``).
 
 The stage finds the pads, the M9 straps and the M8 straps in the database by their layer, net and shape.
 A pad is the set of 1.8 x 16 um north-south bars of one net around a bump, and its centre gives the bump column.
@@ -466,7 +466,9 @@ The stage writes its own database, DEF and GDS, and the final report, the GDS me
 
 The drop budget is unchanged: 2.0% at the workload for each rail of the top.
 With the middle straps added to a copy of the Release 1.1 layout, the drop map read 9% less and OpenROAD's analysis with sign-off's settings 6% less, which puts sign-off's 1.596% on VDD and 1.530% on VSS near 1.50% and 1.44%.
-The ECO's sign-off configuration (``signoff/mre_top_eco1.toml``) holds each rail at least 5% below Release 1.1, at 1.516% on VDD and 1.453% on VSS, besides the top's own limits, and compares the ECO's layout with the released one with every layer up to M8 and every via up to V7 held unchanged.
+The ECO's sign-off configuration (``signoff/mre_top_eco1.toml``) holds each rail at least 5% below Release 1.1, at 1.516% on VDD and 1.453% on VSS, besides the top's own limits.
+Its frozen comparison holds the layers M1 to M7 and the vias V1 to V7 to the released layout, with no net excepted.
+M8 is left out of it, since each V8 array lands on M8 and counts there as a shape of its supply net; the stage draws no M8 shape of its own.
 
 Clocks
 ======

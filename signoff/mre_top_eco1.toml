@@ -11,17 +11,16 @@ def = "build/mre_top_eco1/final/mre_top.def"
 gds = "build/mre_top_eco1/final/mre_top.gds"
 
 # The ECO adds M9 straps and their V8 arrays to the released top and
-# removes two M9 straps that no pad reaches. A V8 array lands on M8, so
-# every array added or removed counts as a change of its supply net on M8,
-# although the M8 straps themselves stay as they were. The supply nets are
-# therefore excepted; with M8 left out, the same comparison passes without
-# the exception (Release 1.2).
+# removes two M9 straps that no pad reaches. Every layer below M8 and
+# every via up to V7 is compared with the released top, with no net
+# excepted. M8 is left out: each V8 array lands on M8, so each array added
+# or removed counts as an M8 shape of its supply net, although the M8
+# straps themselves stay as they were.
 [frozen]
 start = "build/mre_top/final/mre_top.def"
 keep = ["logic", "netlist", "placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "V1", "V2", "V3", "V4", "V5", "V6", "V7"]
-except = ["VDD", "VSS"]
-reason = "metal-only ECO on M9 and V8 of the released top; the V8 arrays' landings on the unchanged M8 straps are its only M8 shapes"
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6", "V7"]
+reason = "metal-only ECO on M9 and V8 of the released top; M8 is not compared, since the V8 arrays land on it"
 
 # the hardened slice, by its own level's hand-off views
 [[macro]]

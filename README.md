@@ -90,9 +90,6 @@ What stays open, or was not done, is listed here and in the run records
   since the flow's scripts stay as released. A derivative would fix the
   grid script itself (a 4 um strap pitch kept three straps in a scratch
   grid run of Release 1.1).
-- The frozen comparison of the ECO excepts the supply nets, since each V8
-  array lands on M8 and counts as an M8 change of its net. With M8 left
-  out, the comparison passes without the exception (Release 1.2).
 - The slices are balanced at the slow corner only; at the fast corner they
   see the clock 1.9 to 12.0 ps after the top's registers. The layout flow's
   estimate reads the slices 3.1 to 4.3 ps later than flat timing and aims
