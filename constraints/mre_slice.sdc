@@ -80,3 +80,26 @@ if {$mode eq "flow"} {
   set_multicycle_path -setup 14 -from [get_ports scan_en]
   set_multicycle_path -hold 13 -from [get_ports scan_en]
 }
+
+# In the flow only, before the clock tree: a clock gate stands above the
+# registers that it gates, so the tree reaches its clock pin well before
+# the registers' mean arrival, 152 ps on the mean of the routed slice of
+# Release 1.2 (120 to 166 ps), and its enable check loses that much. With
+# ideal clocks, placement saw the copy queue's gates with 80 ps to spare
+# and spread the cp_ready cone into their enables over 130 um, and the
+# tree then left them 146 ps short. Their clock pins therefore take 150 ps
+# less latency until the tree is built, and their outputs none, so the
+# registers behind them keep the ideal clock. The tree's own arrivals
+# replace both once it is built.
+if {$mode eq "flow"} {
+  set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
+  set gate_clocks [get_pins -of_objects $clock_gates -filter "name == CLK"]
+  set gate_outputs [get_pins -of_objects $clock_gates -filter "name == GCLK"]
+  if {[info exists ::clock_tree_built]} {
+    unset_clock_latency $gate_clocks
+    unset_clock_latency $gate_outputs
+  } else {
+    set_clock_latency -150 $gate_clocks
+    set_clock_latency 0 $gate_outputs
+  }
+}
