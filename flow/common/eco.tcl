@@ -201,24 +201,119 @@ if {[env_var_exists_and_non_empty ECO_UNPAD_SETUP_MARGIN]} {
 }
 
 # A round's new wires move a few ends again, so up to three rounds are run.
-set round 0
-while {$missed && $round < 3} {
-  incr round
-  set before [snapshot $block]
-
-  # the last misses, with the logic left as it is
-  global_route -start_incremental
-  set_dont_use $::env(DONT_USE_CELLS)
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
-  repair_timing -hold -hold_margin $hold_margin {*}[env_var_or_empty ECO_HOLD_ARGS]
-  if {![route_changes $block $before]} {
-    break
-  }
-
-  time_routed
-  write_summary 5_2_eco
+proc repair_rounds {block hold_margin} {
   set missed [misses $hold_margin]
-  utl::info FLW 953 "$missed timing ends miss after repair round $round"
+  set round 0
+  while {$missed && $round < 3} {
+    incr round
+    set before [snapshot $block]
+
+    # the last misses, with the logic left as it is
+    global_route -start_incremental
+    set_dont_use $::env(DONT_USE_CELLS)
+    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+    repair_timing -hold -hold_margin $hold_margin {*}[env_var_or_empty ECO_HOLD_ARGS]
+    if {![route_changes $block $before]} {
+      break
+    }
+
+    time_routed
+    write_summary 5_2_eco
+    set missed [misses $hold_margin]
+    utl::info FLW 953 "$missed timing ends miss after repair round $round"
+  }
+}
+repair_rounds $block $hold_margin
+
+# Hold buffers that the rounds above added, or that the routed clock left
+# with hold to spare, on a path short of the setup margin. The smallest
+# delay cell gives a path that misses hold by a picosecond or two 15 ps or
+# more at the fast corner, and about 2.5 times that of setup at the slow
+# one. Here a buffer goes while its own delay at the fast corner, on the
+# shortest path through it, fits in the end's hold slack above the hold
+# margin; the rounds then run again on whatever misses.
+proc unpad_hold_fast {hold_margin setup_margin} {
+  set names {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max $setup_margin] {
+    set short [find_timing_paths -to [get_property $path endpoint] -path_delay min]
+    if {![llength $short]} {
+      continue
+    }
+    set room [expr {[get_property [lindex $short 0] slack] - $hold_margin}]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set inst [get_full_name [$pin instance]]
+      if {![string match hold* $inst] || [get_property $pin direction] ne "output" || $inst in $names ||
+          [llength [get_pins -of_objects [get_nets -of_objects [get_pins $inst/Y]]]] != 2} {
+        continue
+      }
+      set through [lindex [find_timing_paths -through [get_pins $inst/Y] -path_delay min -scenes fast] 0]
+      if {$through eq ""} {
+        continue
+      }
+      set entered {}
+      set delay {}
+      foreach step [get_property $through points] {
+        set step_pin [get_full_name [get_property $step pin]]
+        if {$step_pin eq "$inst/A"} {
+          set entered [get_property $step arrival]
+        } elseif {$step_pin eq "$inst/Y" && $entered ne ""} {
+          set delay [expr {[get_property $step arrival] - $entered}]
+        }
+      }
+      if {$delay ne "" && $delay <= $room} {
+        lappend names $inst
+        set room [expr {$room - $delay}]
+      }
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  utl::info FLW 958 "[llength $names] hold buffers taken off paths short of $setup_margin ps setup by their fast-corner delay"
+
+  # Then each hold buffer that stays on such a path steps down one size
+  # (HB4 to HB3 to HB2 to HB1) while the end keeps the hold margin, timed
+  # after each step; a step that leaves the end short is taken back.
+  set resized 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max $setup_margin] {
+    set end [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set name [get_full_name [$pin instance]]
+      if {![string match hold* $name] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst $name]
+      set master [[$inst getMaster] getName]
+      while {[regexp {^HB([234])xp67_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
+        set smaller [[ord::get_db] findMaster "HB[expr {$size - 1}]xp67_ASAP7_75t_$vt"]
+        $inst swapMaster $smaller
+        set short [find_timing_paths -to $end -path_delay min]
+        if {![llength $short] || [get_property [lindex $short 0] slack] < $hold_margin} {
+          $inst swapMaster [[ord::get_db] findMaster $master]
+          break
+        }
+        set master [$smaller getName]
+        incr resized
+      }
+    }
+  }
+  utl::info FLW 960 "$resized steps down of hold buffers on paths short of $setup_margin ps setup"
+  return [expr {[llength $names] + $resized}]
+}
+
+# a level's own setup margin for that last pass (ps)
+if {[env_var_exists_and_non_empty ECO_UNPAD_FAST_SETUP_MARGIN]} {
+  set before [snapshot $block]
+  global_route -start_incremental
+  unpad_hold_fast $hold_margin $::env(ECO_UNPAD_FAST_SETUP_MARGIN)
+  if {[route_changes $block $before]} {
+    time_routed
+    write_summary 5_2_unpad_fast
+    utl::info FLW 959 "[misses $hold_margin] timing ends miss after the hold buffers came out by their fast-corner delay"
+    repair_rounds $block $hold_margin
+  }
 }
 
 # filler cells and the routed database for the final stage

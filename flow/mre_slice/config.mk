@@ -65,6 +65,14 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 5
 export ECO_HOLD_MARGIN = 8
 
+# After the routed repair, hold buffers on paths with less than 30 ps of
+# setup come out while their fast-corner delay fits in the hold slack above
+# the ECO's margin. The header inputs are padded for hold before routing,
+# and the routed repair's smallest delay cell leaves some with 15 ps more
+# hold than they need, while their setup sets the top's link slack: the
+# top's link reads about 23 ps less than the slice's input.
+export ECO_UNPAD_FAST_SETUP_MARGIN = 30
+
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/grt_post.tcl
