@@ -48,6 +48,14 @@ set south_inputs [get_ports {hdr_valid hdr_data[*] hdr_meta[*] cp_ready}]
 set south_outputs [get_ports {hdr_ready cp_valid cp_hdr[*] cp_desc[*]}]
 set_input_delay {*}$outside -max [expr {$south_budget + $south_setup_margin}] $south_inputs
 set_input_delay {*}$outside -min $south_hold_margin $south_inputs
+
+# In the flow only, cp_ready keeps 30 ps more. It reaches the copy queue's
+# clock gates, and the top's layout read cpK_ready into each slice about
+# 33 ps below the slice's own slack on it, against 23 ps on the header
+# inputs (Release 1.3, first top layout on the mended slice).
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max [expr {$south_budget + $south_setup_margin + 30}] [get_ports cp_ready]
+}
 set_output_delay {*}$outside -max [expr {$south_budget + $south_setup_margin}] $south_outputs
 set_output_delay {*}$outside -min $south_hold_margin $south_outputs
 
