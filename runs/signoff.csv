@@ -8,19 +8,19 @@ mre_slice,bench_start_interval,1.151
 mre_slice,bench_table_read_pct,100
 mre_slice,bench_window_end_ns,2393.3
 mre_slice,bench_window_start_ns,1704
-mre_slice,cell_area_um2,8196.21
+mre_slice,cell_area_um2,8197.59
 mre_slice,core_area_um2,30289.4
 mre_slice,die_area_um2,31835.5
 mre_slice,excepted_endpoints,4
 mre_slice,exceptions,5
-mre_slice,hold_slack_ns,0.006412
+mre_slice,hold_slack_ns,0.007321
 mre_slice,max_delays_ns,0.69
 mre_slice,period_ns,0.69
-mre_slice,power_mw,47.4158
-mre_slice,setup_slack_ns,0.031292
-mre_slice,synth_cells,35612
+mre_slice,power_mw,47.8165
+mre_slice,setup_slack_ns,0.03651
+mre_slice,synth_cells,35756
 mre_slice,timed_endpoints,55606
-mre_slice,wire_length_um,457279
+mre_slice,wire_length_um,461305
 mre_top,bench_contexts,20
 mre_top,bench_copy_rate_pct,100
 mre_top,bench_cycles,1000
