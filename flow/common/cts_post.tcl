@@ -40,6 +40,7 @@ set sram_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
 set sram_inverter [[ord::get_db] findMaster INVx13_ASAP7_75t_R]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set index 0
+set leaf_buffers {}
 foreach pin $::sram_clock_pins {
   lassign $pin inst name
   set iterm [$inst findITerm $name]
@@ -66,10 +67,25 @@ foreach pin $::sram_clock_pins {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation {*}[$leaf_driver getLocation]
+  # A level may keep each buffer a given distance inside the core's north
+  # and south edges, where the rows draw their supply from fewer straps.
+  # A further SRAM pin on the same leaf, as a two-port memory's pair,
+  # then takes its buffer 2.16 um (eight rows) further toward the core's
+  # middle, so that the two do not share rails.
+  lassign [$leaf_driver getLocation] buffer_x buffer_y
+  if {[env_var_exists_and_non_empty SRAM_CLOCK_BUFFER_EDGE_UM]} {
+    set core [$block getCoreArea]
+    set gap [expr {round($::env(SRAM_CLOCK_BUFFER_EDGE_UM) * $dbu)}]
+    set buffer_y [expr {min(max($buffer_y, [$core yMin] + $gap), [$core yMax] - $gap - [$master getHeight])}]
+    dict incr leaf_buffers [$leaf_driver getName]
+    set inward [expr {2 * $buffer_y > [$core yMin] + [$core yMax] ? -1 : 1}]
+    set buffer_y [expr {$buffer_y + $inward * ([dict get $leaf_buffers [$leaf_driver getName]] - 1) * round(2.16 * $dbu)}]
+  }
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 942 [format "%s/%s on its own buffer beside %s, %.1f um from the pin" [$inst getName] $name \
-    [$leaf_driver getName] [expr {$best / double($dbu)}]]
+  utl::info FLW 942 [format "%s/%s on its own buffer beside %s, %.1f um from the pin, at (%.2f, %.2f) um" \
+    [$inst getName] $name [$leaf_driver getName] [expr {$best / double($dbu)}] \
+    [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]]
   incr index
 }
 global_connect

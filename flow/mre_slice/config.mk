@@ -55,6 +55,13 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/parasitics.tcl
 # clock tree, then timing repair against the register tree's mean arrival
 export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# SRAM clock buffers stay 5.4 um inside the core's north and south
+# edges. Beside their leaf buffers, the VNI ways 2 and 3 put their two
+# BUFx16f side by side in the top row at x = 87 um, sign-off's worst drop
+# on both rails (0.434% and 0.454% against 0.4%, Release 1.3, first slice
+# run); standing at the ways' clock pins, on the north edge, they read
+# twice the drop in the project's map.
+export SRAM_CLOCK_BUFFER_EDGE_UM = 5.4
 export POST_CTS_TCL = $(FLOW_DIR)/common/cts_post.tcl
 export LEVEL_SDC = $(REPO_DIR)/constraints/mre_slice.sdc
 export SKIP_REPORT_METRICS = 1
