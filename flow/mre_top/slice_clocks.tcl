@@ -18,11 +18,16 @@
 namespace eval slice_clocks {
   variable leaf_cells {BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R
     BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+  # Delay cells, and the stronger buffers that a delay cell can be resized
+  # to. A delay cell on a long wire to the leaf also drives that wire: on
+  # the routed top of Release 1.3, taking u_slice0's BUFx3 out moved its
+  # registers 25 ps earlier, and a BUFx6f in its place 3 ps.
   variable delay_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R
-    BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+    BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+    BUFx12f_ASAP7_75t_R}
   variable close_enough 1.0
 
-  # Read flat, the slices' registers see the clock 3 to 5 ps before this
+  # Read flat, the slices' registers see the clock up to 5 ps before this
   # estimate, and their input links are the top's tightest paths, so the
   # estimate aims 5 ps after the top registers' mean.
   variable aim 5.0
@@ -37,6 +42,15 @@ namespace eval slice_clocks {
     set moves_per_slice 8
   }
   variable parasitics [dict get {tree placement global_route global_routing routed extracted} $stage]
+
+  # After the tree the aim is 15 ps earlier. On the routed wires the slices
+  # read 5 to 25 ps later against the top's registers than on the tree's
+  # estimate (Release 1.2 and 1.3), and the routed passes can then add
+  # delay in steps of a few ps, where taking a delay cell out can move a
+  # slice by 25 ps.
+  if {$stage eq "tree"} {
+    set aim [expr {$aim - 15.0}]
+  }
 
   # the model's rising clock tree path tables of one kind, as index and values
   proc model_table {text start kind} {
@@ -247,6 +261,25 @@ namespace eval slice_clocks {
         remove_cell $inst
         estimate_parasitics -placement
         set error [expr {[error_of $pin $target] + $offset}]
+
+        # A removal can overshoot: the delay cell also drives the wire to
+        # the leaf, so taking it out can gain far more than its own delay.
+        # Another delay cell in its place is then tried as one move.
+        set swaps {}
+        if {$error < 0} {
+          foreach name $delay_cells {
+            if {$name eq $master} {
+              continue
+            }
+            set trial [add_delay $slice $leaf $name $load]
+            $trial setLocation {*}$location
+            $trial setPlacementStatus PLACED
+            estimate_parasitics -placement
+            lappend swaps $name [expr {[error_of $pin $target] + $offset}]
+            remove_cell $trial
+            estimate_parasitics -placement
+          }
+        }
         set inst [add_delay $slice $leaf $master $load]
         $inst setLocation {*}$location
         $inst setPlacementStatus PLACED
@@ -254,6 +287,12 @@ namespace eval slice_clocks {
         if {abs($error) < abs($best_error) - 0.5} {
           set best [list remove [$inst getName] $master]
           set best_error $error
+        }
+        foreach {name swap_error} $swaps {
+          if {abs($swap_error) < abs($best_error) - 0.5} {
+            set best [list swap [$inst getName] $name $load $location]
+            set best_error $swap_error
+          }
         }
       }
 
@@ -299,8 +338,16 @@ namespace eval slice_clocks {
       if {![llength $best]} {
         break
       }
-      lassign $best kind inst_name master
+      lassign $best kind inst_name master load location
       switch $kind {
+        swap {
+          remove_cell [[ord::get_db_block] findInst $inst_name]
+          set inst [add_delay $slice $leaf $master $load]
+          $inst setLocation {*}$location
+          $inst setPlacementStatus PLACED
+          set inst_name [$inst getName]
+          estimate_parasitics -placement
+        }
         resize {
           [[ord::get_db_block] findInst $inst_name] swapMaster [$db findMaster $master]
         }
