@@ -182,6 +182,10 @@ module header_write_proof
     if (u_slice.u_walker.u_copy_emitter.valid && !u_slice.u_walker.u_copy_emitter.final_node) assert (walking);
     if (u_slice.u_walker.node_valid && u_slice.u_walker.node_final) assert (!u_slice.u_walker.read_pending);
     if (u_slice.u_walker.packet_empty) assert (!u_slice.u_walker.read_pending);
+    // a node's read data waits in the held register only behind a node that is not its packet's
+    // last, and never beside a pending read
+    if (u_slice.u_walker.held_valid) assert (u_slice.u_walker.node_valid && !u_slice.u_walker.node_final
+                                             && !u_slice.u_walker.read_pending);
     // so no copy reads the header of the context that is being written
     assert (!(u_slice.hb_wr_valid && u_slice.u_walker.header_read_valid
               && u_slice.hb_wr_ctx == u_slice.u_walker.header_read_ctx));

@@ -70,6 +70,11 @@ module mre_walker_mutant #(
   logic [4:0]   take_ctx;
   logic         node_valid;
   logic         read_pending;
+  logic         held_valid;
+  logic         held_clk;
+  logic [127:0] held_node;
+  logic         next_valid;
+  logic [127:0] next_node;
   logic [9:0]   read_count;
   logic [9:0]   read_view;
   logic         read_at_bound;
@@ -95,6 +100,7 @@ module mre_walker_mutant #(
   logic       take;
   logic       take_has_node;
   logic       load_read;
+  logic       hold_read;
   logic       read_final;
   logic       chase_read;
   logic       take_read;
@@ -148,24 +154,31 @@ module mre_walker_mutant #(
   assign rdb_ctx = take_ctx;
   assign take_has_node = !rdb_malformed && rdb_vni_hit && rdb_list;
 
-  assign node_final = packet_empty || node[NODE_LAST] || node_at_bound;
-  assign node_leave = node_valid && emitter_ready && (node_final || read_pending || !fl_wr_valid);
-  assign walk_free = (!node_valid && !read_pending) || (node_final && node_leave);
-  assign take = head_valid && rdb_done && walk_free;
-  assign load_read = read_pending && (!node_valid || node_leave);
+  // The next node is read when a node enters the node register and is taken
+  // straight from the macro output, so a chain walks one node a cycle. If
+  // the node ahead is still held by the emitter, the read data waits in the
+  // held register and enters when that node leaves, so no read is repeated.
+  // A read is repeated only when a table write held it back
+  // (replay_read, from the node that leaves).
+  assign next_valid = read_pending || held_valid;
+  assign next_node = held_valid ? held_node : flood_read_data;
 
-  // the next node is read straight from the macro output, so a chain walks
-  // one node a cycle. if the node ahead is still held, the data is dropped
-  // and the read is repeated when that node leaves.
-  assign read_final = flood_read_data[NODE_LAST] || read_at_bound;
+  assign node_final = packet_empty || node[NODE_LAST] || node_at_bound;
+  assign node_leave = node_valid && emitter_ready && (node_final || next_valid || !fl_wr_valid);
+  assign walk_free = (!node_valid && !next_valid) || (node_final && node_leave);
+  assign take = head_valid && rdb_done && walk_free;
+  assign load_read = next_valid && (!node_valid || node_leave);
+  assign hold_read = read_pending && node_valid && !node_leave;
+
+  assign read_final = next_node[NODE_LAST] || read_at_bound;
   assign chase_read = load_read && !read_final;
   assign take_read = take && take_has_node && !head_node[NODE_LAST];
-  assign replay_read = node_leave && !node_final && !read_pending;
+  assign replay_read = node_leave && !node_final && !next_valid;
   assign walker_read = !fl_wr_valid && (chase_read || take_read || replay_read);
 
   always_comb begin
     if (chase_read) begin
-      walker_read_node = flood_read_data[NODE_NEXT_LSB +: 9];
+      walker_read_node = next_node[NODE_NEXT_LSB +: 9];
       walker_read_count = read_view + 10'd1;
     end else if (take_read) begin
       walker_read_node = head_node[NODE_NEXT_LSB +: 9];
@@ -198,13 +211,28 @@ module mre_walker_mutant #(
       take_ctx <= '0;
       node_valid <= 1'b0;
       read_pending <= 1'b0;
+      held_valid <= 1'b0;
     end else begin
       if (take) begin
         take_ctx <= (take_ctx == 5'(CONTEXTS - 1)) ? '0 : take_ctx + 5'd1;
       end
       node_valid <= take || load_read || (node_valid && !node_leave);
       read_pending <= walker_read;
+      held_valid <= hold_read || (held_valid && !load_read);
     end
+  end
+
+  // read_count and read_at_bound keep the held node's count, since no read
+  // is issued while it waits
+  mre_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(hold_read),
+    .scan_en(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_node <= flood_read_data;
   end
 
   // the mutant: bit 4 of read_count inverted at every reader
@@ -230,7 +258,7 @@ module mre_walker_mutant #(
       node_count <= 10'd1;
       node_at_bound <= 1'b0;
     end else begin
-      node <= flood_read_data;
+      node <= next_node;
       node_count <= read_view;
       node_at_bound <= read_at_bound;
     end

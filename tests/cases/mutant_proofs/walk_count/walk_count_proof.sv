@@ -135,6 +135,8 @@ module walk_count_proof (
     assert (u_mutant.take_ctx == u_gold.take_ctx);
     assert (u_mutant.node_valid == u_gold.node_valid);
     assert (u_mutant.read_pending == u_gold.read_pending);
+    assert (u_mutant.held_valid == u_gold.held_valid);
+    assert (u_mutant.held_node == u_gold.held_node);
     assert (u_mutant.packet_empty == u_gold.packet_empty);
     assert (u_mutant.packet_local_ports == u_gold.packet_local_ports);
     assert (u_mutant.packet_df_ports == u_gold.packet_df_ports);
@@ -144,6 +146,7 @@ module walk_count_proof (
     assert (u_mutant.u_flood_list.read_odd == u_gold.u_flood_list.read_odd);
     assert (u_mutant.u_node_gate.u_icg.enable_latched == u_gold.u_node_gate.u_icg.enable_latched);
     assert (u_mutant.u_packet_gate.u_icg.enable_latched == u_gold.u_packet_gate.u_icg.enable_latched);
+    assert (u_mutant.u_held_gate.u_icg.enable_latched == u_gold.u_held_gate.u_icg.enable_latched);
 `ifdef REACH
     // the mutant is not idle: its count leaves the walk's own during a chain
     cover (u_gold.read_count == 10'd3 && u_mutant.read_count == 10'd19);
