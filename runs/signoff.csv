@@ -53,17 +53,17 @@ mre_top_eco1,bench_start_interval,1.151
 mre_top_eco1,bench_table_read_pct,100
 mre_top_eco1,bench_window_end_ns,2393.3
 mre_top_eco1,bench_window_start_ns,1704
-mre_top_eco1,cell_area_um2,5113.64
+mre_top_eco1,cell_area_um2,5222.03
 mre_top_eco1,context_cycles,23.02
 mre_top_eco1,core_area_um2,194467
 mre_top_eco1,die_area_um2,195479
 mre_top_eco1,excepted_endpoints,348
 mre_top_eco1,exceptions,10
-mre_top_eco1,hold_slack_ns,0.00481
+mre_top_eco1,hold_slack_ns,0.006152
 mre_top_eco1,max_delays_ns,0.69
 mre_top_eco1,period_ns,0.69
-mre_top_eco1,power_mw,239.249
-mre_top_eco1,setup_slack_ns,0.029917
-mre_top_eco1,synth_cells,21803
+mre_top_eco1,power_mw,240.861
+mre_top_eco1,setup_slack_ns,0.030217
+mre_top_eco1,synth_cells,21912
 mre_top_eco1,timed_endpoints,37962
-mre_top_eco1,wire_length_um,607184
+mre_top_eco1,wire_length_um,610152
