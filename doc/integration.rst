@@ -12,7 +12,7 @@ The header and copy links of the four egress pipes leave by the south edge, and 
 The block routes on M1 to M7, uses M8 and M9 for power alone, and takes its supply from a bump array on M9.
 Its ports, registers and behaviour are specified in Kittiwake-MRE Interface, and its design in Kittiwake-MRE Specification.
 
-The top that is handed off is the released top of Release 1.1 with its M9 straps restored by a metal-only ECO (see M9 strap ECO), and it is signed off under its own configuration (Release 1.2).
+The top that is handed off is the top of Release 1.3, laid out on the slice of Release 1.3, with its M9 straps restored by a metal-only ECO (see M9 strap ECO), and it is signed off under its own configuration (Release 1.3).
 
 Hand-off views
 --------------
@@ -437,8 +437,8 @@ M9 strap ECO
 ------------
 
 The grid script asks for three M9 straps of each net beside every bump column, but in the routed top of Release 1.1 the grid generator dropped the middle strap of most groups and drew two straps at the die's edges that no pad reaches (see Bumps).
-Every milliampere from the bumps passes through these straps, so Release 1.2 restores them by a metal-only ECO on the released top's final database.
-The RTL and the flow's scripts stay as released, so that the flow still rebuilds the database of Release 1.1, and the ECO is a stage of its own on a copy of it (``eco/mre_top_eco1.tcl``, ``make mre_top_eco1-final``).
+Every milliampere from the bumps passes through these straps, so since Release 1.2 a metal-only ECO restores them on the top's final database.
+The grid script is left as it is, and the ECO is a stage of its own on a copy of the database that the flow builds (``eco/mre_top_eco1.tcl``, ``make mre_top_eco1-final``); on the top of Release 1.3 it adds the same 25 straps and removes the same two.
 
 The stage finds the pads, the M9 straps and the M8 straps in the database by their layer, net and shape.
 A pad is the set of 1.8 x 16 um north-south bars of one net around a bump, and its centre gives the bump column.
@@ -488,51 +488,51 @@ In the shift mode both run at 10 ns.
      - Mean
    * - slice, ``core_clk``
      - slow
-     - 254.6
-     - 299.6
-     - 277.1
+     - 190.2
+     - 225.3
+     - 207.8
    * - slice, ``core_clk``
      - typical
-     - 185.9
-     - 223.3
-     - 204.6
+     - 146.3
+     - 178.8
+     - 162.6
    * - slice, ``core_clk``
      - fast
-     - 145.4
-     - 179.2
-     - 162.3
+     - 121.3
+     - 154.5
+     - 137.9
    * - top, ``core_clk``
      - slow
-     - 439.1
-     - 491.6
-     - 465.4
+     - 362.4
+     - 421.4
+     - 391.9
    * - top, ``core_clk``
      - typical
-     - 320.0
-     - 369.1
-     - 344.6
+     - 262.8
+     - 325.9
+     - 294.3
    * - top, ``core_clk``
      - fast
-     - 248.8
-     - 297.3
-     - 273.1
+     - 201.1
+     - 275.9
+     - 238.5
    * - top, ``reg_clk``
      - slow
-     - 77.2
-     - 83.2
-     - 80.2
+     - 80.8
+     - 86.2
+     - 83.5
    * - top, ``reg_clk``
      - typical
-     - 58.6
-     - 63.5
      - 61.1
+     - 65.9
+     - 63.5
    * - top, ``reg_clk``
      - fast
-     - 46.8
-     - 51.1
-     - 48.9
+     - 48.4
+     - 53.0
+     - 50.7
 
-The figures of both levels are from the models of Release 1.1; the slice's are those of Release 1.0, since its layout is unchanged.
+The figures are from the models of Release 1.3, the slice's hand-off models and the ECO's top's (``scripts/model_insertion.py``). The slice's tree is shorter than in Release 1.2, whose model read 277.1 ps at the slow corner.
 
 Balancing at the top
 --------------------
@@ -541,14 +541,16 @@ The top's ``core_clk`` tree reaches the four slice clock pins, the top's registe
 The tree builder takes a slice pin as a sink with the insertion delay of the slice's model and balances it against the model's longest clock path, which leaves the slice's registers away from the top's by tens of ps.
 ``flow/mre_top/slice_clocks.tcl`` therefore balances each slice after the tree is built and again on the routed top with its extracted parasitics.
 It takes a slice's registers to see the clock at the pin's arrival plus the slice's mean insertion delay, midway between the model's shortest and longest clock tree paths at the pin's own slew, and brings that to the mean clock arrival of the top's registers at the slow corner.
-Each slice pin is driven by a leaf buffer of its own, and the script resizes that buffer and adds, resizes or removes delay cells (``HB2xp67`` to ``HB4xp67`` and ``BUFx2`` to ``BUFx4``) ahead of it.
+Each slice pin is driven by a leaf buffer of its own, and the script resizes that buffer and adds, resizes or removes delay cells (``HB2xp67`` to ``HB4xp67`` and ``BUFx2`` to ``BUFx4``, and as resize steps the stronger ``BUFx4f``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f``) ahead of it.
+A delay cell at the end of a long wire also drives that wire, so taking it out can move a slice by far more than its own delay (25 ps on ``u_slice0`` of the first routed top of Release 1.3, against 3 ps for a ``BUFx6f`` in its place); where a removal overshoots, each other delay cell in its place is tried as one move.
 Where a slice stays late with no delay cell left to remove, a delay cell goes ahead of the head of the top registers' own subtree, which moves every top register later by the same amount, and the slices are balanced again.
 On the routed top the script runs in up to two passes, each routed and extracted before the next, and a third pass only measures.
-Read flat, the slices' registers see the clock 3 to 5 ps before the script's estimate, so the estimate aims 5 ps after the top's mean.
+The estimate aims 5 ps after the top's mean on the routed top, since the slices' input links are its tightest paths; after the tree it aims 15 ps earlier, since the routed wires read the slices 5 to 25 ps later against the top's registers than the tree's estimate, and the routed passes can add delay in steps of a few ps.
+Read flat, the slices' registers see the clock 3 to 5 ps before the script's estimate on the top of Release 1.1, and 1.5 to 1.6 ps before it on the top of Release 1.3.
 The difference lies in the insertion term (``make slice-clock-offset``, on the routed top of Release 1.1): the pin arrival that the script reads, plus the model's mean insertion delay at the pin's slew, gives its estimate to 0.1 ps, while the registers' mean insertion delay, read flat from that pin arrival, is 3.1 to 4.3 ps shorter than the model's.
 The model's clock tree paths reach 12.5 to 13.7 ps beyond the latest register and begin 6.8 to 7.9 ps before the earliest, so they end at sinks other than the registers, and the midpoint of the shortest and longest path lies after the registers' mean; which sinks these are was not read.
 
-The routed top of Release 1.1 has one ``BUFx3_ASAP7_75t_R`` ahead of ``clkbuf_3_0_0_core_clk``, the head of the top registers' subtree, and one delay cell before the leaf buffers of ``u_slice1``, ``u_slice2`` and ``u_slice3`` each, whose instance names start with the slice's name and ``_clock_delay``.
+The routed top of Release 1.3 has one delay cell, a ``BUFx6f_ASAP7_75t_R``, before the leaf buffers of ``u_slice1``, ``u_slice2`` and ``u_slice3`` each, whose instance names start with the slice's name and ``_clock_delay``, and none at the head of the top registers' subtree.
 
 .. list-table:: Mean register arrival of ``core_clk`` read flat, from the top registers' mean (ps; ``make flat-timing``)
    :header-rows: 1
@@ -589,15 +591,29 @@ The routed top of Release 1.1 has one ``BUFx3_ASAP7_75t_R`` ahead of ``clkbuf_3_
      - +1.9
      - +10.4
      - 10.1
+   * - 1.3, slow
+     - 412.6
+     - -0.9
+     - +2.8
+     - +2.5
+     - +3.7
+     - 4.5
+   * - 1.3, fast
+     - 230.1
+     - +30.7
+     - +25.8
+     - +25.4
+     - +28.5
+     - 5.3
 
 Each slice's mean must lie within 10 ps of the top's at the slow corner, and the four within 10 ps of each other, which ``make flat-timing`` checks.
-At the fast corner the slices lie later, by up to 12.0 ps, since the script balances at the slow corner only and the slices' own trees scale differently from the top's wires.
+At the fast corner the slices lie later, by up to 30.7 ps on the top of Release 1.3 (12.0 ps in Release 1.1), since the script balances at the slow corner only and the slices' own trees scale differently from the top's wires.
 
 The integrator must keep the following.
 
 - The leaf buffers and delay cells before the slice clock pins and the delay cell at the head of the top registers' subtree stay, and no tool balances the slice pins again against the model's longest path.
 - A slice with a new layout brings a new model, and the balancing must be run again with the new mean insertion delay.
-- The top was closed on the assumption that the chip's registers at the far end of a link see ``core_clk`` at the same time as the top's own registers, about the top model's mean insertion delay after the clock pin (465.4 ps at the slow corner), and take no more than the budgets of Port budgets. Chip-level timing with the models checks the links at any clock arrival, but a chip clock far from that point moves slack from one side of a link to the other.
+- The top was closed on the assumption that the chip's registers at the far end of a link see ``core_clk`` at the same time as the top's own registers, about the top model's mean insertion delay after the clock pin (391.9 ps at the slow corner, Release 1.3), and take no more than the budgets of Port budgets. Chip-level timing with the models checks the links at any clock arrival, but a chip clock far from that point moves slack from one side of a link to the other.
 - Paths between the two clocks and from the raw resets are bounded to 690 ps rather than declared false, and the chip's constraints must keep these bounds.
 
 Resets
@@ -794,7 +810,7 @@ Minimum delays are 0 at both levels.
 
 The slice's south budget is the top's 275 ps and 15 ps for the top's port buffer and its straight wire to the slice.
 Its north links are registered on both sides, and each side takes 40% of the period.
-To cover the clock variation between the levels, the slice's layout was closed to south budgets 70 ps larger and minimum delays 20 ps earlier, and to north budgets 20 ps larger.
+To cover the clock variation between the levels, the slice's layout was closed to south budgets 70 ps larger (100 ps on ``cp_ready``, which reaches the copy queue's clock gates) and minimum delays 20 ps earlier, and to north budgets 20 ps larger.
 Sign-off holds it to the figures of the table.
 
 Both levels' constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output with 4 fF.
@@ -817,10 +833,10 @@ In the slice of Release 1.0, 2,116 of these 2,254 cells are delay cells (``HB1xp
 Flat timing
 -----------
 
-Read flat with the four slice netlists and their parasitics, every path meets its limits in both modes (``make flat-timing``, Release 1.0).
-In ``func`` the setup slack is +11.8 ps at the slow corner and the hold slack +5.8 ps at the fast corner.
-The worst setup path runs from the table writer's staging register to the table port register of ``u_slice3``, and the worst link input is a header input into ``u_slice2`` with +19.2 ps.
-The top's own timing with the slice's models gives that link input +63.1 ps.
+Read flat with the four slice netlists and their parasitics, every path meets its limits in both modes (``make mre_top_eco1-flat-timing``, Release 1.3).
+In ``func`` the setup slack is +29.0 ps at the slow corner and the hold slack +6.1 ps at the fast corner.
+The worst setup path runs from a VTEP request register of ``u_slice3`` into the displacement stage's valid register, and the worst link input is a header input into ``u_slice0`` with +39.9 ps.
+The top's own layout flow, with the slice's models, reads that link input at +61.8 ps, +1.8 ps with its 60 ps link margin.
 The flat reading is tighter because its link budget also counts from the mean arrival over the slices' registers, and the slices' clock paths take the derates.
 A chip-level analysis with the models must therefore keep about 50 ps of margin on the header and copy links into the slices, as the top's layout flow does with 60 ps.
 

@@ -195,7 +195,8 @@ out of the layers the comparison passed without any exception (23 of 23
 items); and with the supply nets excepted it passed with the layers up to
 M8 (25 of 25 items, "frozen.except allows 2 changes"). The configuration
 keeps M1 to M8 and V1 to V7 with ``VDD`` and ``VSS`` excepted, and says
-why. The frozen figures are 0 cells added, removed, resized or moved, and
+why. (Release 1.3 narrows it to M1 to M7 and V1 to V7 with no exception,
+the form that passed here; Release 1.3.) The frozen figures are 0 cells added, removed, resized or moved, and
 2 nets rerouted (the supply nets).
 
 The record run wrote the top's figures without the slices' power (49.59
