@@ -498,10 +498,13 @@ sources.VSS = [
   ["M9", 594.706, 229.555],
 ]
 
-# The ECO's own target: each rail's static drop at least 5% below Release
-# 1.1's (1.596% VDD, 1.530% VSS). Sign-off's figure is the worse rail's, so
-# the goal bounds it by VDD's 1.516%, and VSS's 1.453% is read from the ir
-# check's drop/VSS item.
+# The ECO's own target: each rail's static drop at least 5% below that of
+# the top it starts from, the flow's top of Release 1.3 (1.621% VDD, 1.457%
+# VSS: signoff run signoff/mre_top.toml --only power,ir on that top, with
+# each slice at its own run's power). Sign-off's figure is the worse
+# rail's, so the goal bounds it by VDD's 1.540%, and VSS's 1.384% is read
+# from the ir check's drop/VSS item. Release 1.2 set it from the top of
+# Release 1.1 (1.596% and 1.530%), which the ECO no longer starts from.
 [[goal]]
 figure = "ir_drop_pct"
-max = 1.516
+max = 1.540
