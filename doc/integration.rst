@@ -466,7 +466,7 @@ The stage writes its own database, DEF and GDS, and the final report, the GDS me
 
 The drop budget is unchanged: 2.0% at the workload for each rail of the top.
 With the middle straps added to a copy of the Release 1.1 layout, the drop map read 9% less and OpenROAD's analysis with sign-off's settings 6% less, which puts sign-off's 1.596% on VDD and 1.530% on VSS near 1.50% and 1.44%.
-The ECO's sign-off configuration (``signoff/mre_top_eco1.toml``) holds each rail at least 5% below Release 1.1, at 1.516% on VDD and 1.453% on VSS, besides the top's own limits.
+The ECO's sign-off configuration (``signoff/mre_top_eco1.toml``) holds each rail at least 5% below the drop of the top it starts from, the flow's top of Release 1.3 (1.621% on VDD and 1.457% on VSS by sign-off's ir), at 1.540% on VDD and 1.384% on VSS; Release 1.2 set it at 1.516% and 1.453% from the top of Release 1.1, besides the top's own limits.
 Its frozen comparison holds the layers M1 to M7 and the vias V1 to V7 to the released layout, with no net excepted.
 M8 is left out of it, since each V8 array lands on M8 and counts there as a shape of its supply net; the stage draws no M8 shape of its own.
 
