@@ -55,7 +55,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=one_copy +then=one_free,walk_rate",
+      "+test=one_copy +then=one_free,walk_rate,walk_writes",
       "+test=flood_all",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -681,6 +681,9 @@ It is written from this specification and Kittiwake-MRE Interface, not from the 
    * - walk_rate
      - After one_free and a core reset, in the same run: single packets on lists of two to eight nodes whose passing members number 0 to 4, four fixed lists (among them 3, 1, 1, 2, 1, 4 and lists alternating two and one) and 16 random ones. The copies of each must transfer at consecutive edges but for ``D`` for each wholly dropped node after the first passing member.
      - nothing
+   * - walk_writes
+     - After walk_rate and a core reset, in the same run: flood-list writes, to a node outside the lists walked, beside walks of a one-node loop with one passing member, walked to the walk bound. First 40 writes during three walks a slice at one copy a cycle, so that each write meets a node read at another node count. Then one walk a slice with the copy link stopped and let on for single cycles, a pair of writes at a time: one cycle let on where the first write arrives, so that a node's next read meets it, and a second where the second arrives, swept together over 17 offsets and the second over three more, from register edges in one phase of ``core_clk``. Each walk must give exactly 512 copies, its last marked, and the counters must agree.
+     - nothing
    * - flood_all
      - One flow flooded to all four pipes at once. Checks that request combining keeps each slice's start interval.
      - nothing

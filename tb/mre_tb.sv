@@ -33,6 +33,8 @@ module mre_tb;
   localparam int WALK_BOUND = 512;
   localparam int FIRST_COPY_BOUND = 24;
   localparam int DROPPED_NODE_CYCLES = 1;
+  localparam int WRITE_SWEEP_FIRST = 8;
+  localparam int WRITE_SWEEP_LAST = 24;
   localparam int CHAIN_NODES = 24;
   localparam int CHAIN_GAP = 16;
   localparam real WATCHDOG_NS = 60000.0;
@@ -139,6 +141,7 @@ module mre_tb;
   bit judging = 1'b0;
   bit reg_judging = 1'b0;
   longint cycle = 0;
+  realtime core_edge_time = 0.0;
   int contexts = 0;
   bit [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
 
@@ -3286,6 +3289,114 @@ module mre_tb;
       end
     endtask
 
+    // One cycle of the copy link at every slice: cp_ready high at the next edge alone.
+    static task automatic ready_pulse();
+      @(posedge core_clk);
+      #(core_period_ns * 0.05);
+      ready_pct = '{100, 100, 100, 100};
+      @(posedge core_clk);
+      #(core_period_ns * 0.05);
+      ready_pct = '{0, 0, 0, 0};
+    endtask
+
+    // A reg_clk edge that falls in the middle fifth of a core_clk period. The periods are not
+    // multiples, so every fifth edge or so does; a register write issued at such an edge reaches
+    // the slices the same number of core_clk cycles later every time.
+    static task automatic reg_edge_in_phase();
+      real phase;
+      do begin
+        @(posedge reg_clk);
+        phase = ($realtime - core_edge_time) / core_period_ns;
+      end while (phase < 0.4 || phase >= 0.6);
+    endtask
+
+    // Flood-list writes during walks (Kittiwake-MRE Interface, Concurrent requests; Walk and
+    // copies). A write goes before a node read that meets it, so the walk's next read waits for a
+    // later cycle; the walk must still emit every copy, count its nodes to the walk bound and end
+    // its packet. Every list walked here is a loop of one node
+    // with one passing member, walked to the bound, and every write rewrites a node outside it.
+    static task automatic test_walk_writes();
+      bit [31:0] source;
+      bit [23:0] vni;
+      bit [28:0] spare;
+      longint copies_before [4];
+      start_up();
+      disp_write(0, 8'h00);
+      segment_write(15, 64'h0, ~64'h0, 24'h0F3F0F);
+      source = tunnel_source(3, 95, 0, 27);
+      vtep_insert(source, 15);
+      node_write(ALL, 440, member(1'b1, 1'b0, 12, 21'h0F440), 29'b0, 29'b0, 29'b0, 440, 1'b0);
+      spare = member(1'b1, 1'b0, 13, 21'h0F441);
+      node_write(ALL, 441, spare, 29'b0, 29'b0, 29'b0, 0, 1'b1);
+      vni = 24'h0F3F01;
+      vni_insert(ALL, vni, 16'h0F3F, 440, 1'b1);
+
+      // At one copy a cycle every write meets a next read, at a node count that moves on from
+      // write to write; a repeated read must carry the count on.
+      set_traffic(100, 100);
+      for (int k = 0; k < 4; k++) begin
+        copies_before[k] = copies_total[k];
+        for (int p = 0; p < 3; p++) begin
+          send(k, make_flow(vni, source));
+        end
+      end
+      wait_cycles(30);
+      for (int w = 0; w < 40; w++) begin
+        node_write(ALL, 441, spare, 29'b0, 29'b0, 29'b0, 0, 1'b1);
+        wait_cycles(w % 7);
+      end
+      drain();
+      for (int k = 0; k < 4; k++) begin
+        if (copies_total[k] - copies_before[k] != 3 * WALK_BOUND) begin
+          fail($sformatf("slice %0d: %0d copies of three walks to the bound of %0d nodes with writes beside them",
+                         k, copies_total[k] - copies_before[k], WALK_BOUND));
+        end
+      end
+
+      // With the copy link stopped, one cycle of it lets one node on, and its next read is issued
+      // then. A write in that cycle holds the read back, and the node must wait for it, even when
+      // the link lets it leave in the cycle of a second write. The two cycles are swept across
+      // the writes' arrival, each pair on its own stretch of the walk.
+      for (int k = 0; k < 4; k++) begin
+        copies_before[k] = copies_total[k];
+        send(k, make_flow(vni, source));
+      end
+      wait_cycles(40);
+      ready_pct = '{0, 0, 0, 0};
+      wait_cycles(20);
+      for (int o = WRITE_SWEEP_FIRST; o <= WRITE_SWEEP_LAST; o++) begin
+        for (int s = -1; s <= 1; s++) begin
+          reg_edge_in_phase();
+          fork
+            node_write(ALL, 441, spare, 29'b0, 29'b0, 29'b0, 0, 1'b1);
+            begin
+              wait_cycles(o);
+              ready_pulse();
+            end
+          join
+          reg_edge_in_phase();
+          fork
+            node_write(ALL, 441, spare, 29'b0, 29'b0, 29'b0, 0, 1'b1);
+            begin
+              wait_cycles(o + s);
+              ready_pulse();
+              ready_pulse();
+              ready_pulse();
+            end
+          join
+          wait_cycles(8);
+        end
+      end
+      drain();
+      for (int k = 0; k < 4; k++) begin
+        if (copies_total[k] - copies_before[k] != WALK_BOUND) begin
+          fail($sformatf("slice %0d: %0d copies of a walk to the bound of %0d nodes, stopped and let on beside writes",
+                         k, copies_total[k] - copies_before[k], WALK_BOUND));
+        end
+        check_counters(k, COUNT_ACCEPTED, COUNT_WALK_BOUND);
+      end
+    endtask
+
     static task automatic run_test(string name);
       case (name)
         "workload": bench::test_workload();
@@ -3303,6 +3414,7 @@ module mre_tb;
         "segment_queue": bench::test_segment_queue();
         "one_free": bench::test_one_free();
         "walk_rate": bench::test_walk_rate();
+        "walk_writes": bench::test_walk_writes();
         default: bench::fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -3343,6 +3455,7 @@ module mre_tb;
     bit [3:0] ready;
     bit [3:0] valid;
     cycle++;
+    core_edge_time = $realtime;
     if (judging) begin
       ready = bench::ready_at_edge();
       valid = bench::valid_at_edge();
