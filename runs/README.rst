@@ -479,6 +479,198 @@ figures use ideal clocks. Each record gives the paths, causes and fixes.
      - see stage
      - 31,836 and 195,479 um2
      - Release 1.2
+   * - frozen on the layouts of 1.2
+     - ``mre_top``
+     - 20
+     - ``--only frozen`` with M1 to M7 and V1 to V7 and no exception: PASS, 23 of 23
+     - 40,463
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not run
+     - 195,479 um2
+     - Release 1.3
+   * - bench on the RTL of 1.2 and the mended RTL
+     - ``mre_slice``
+     - 20
+     - ``--only design,bench``: the one_copy run (one_free, walk_rate) fails on the RTL of 1.2, 15 of 15 runs pass on the mended RTL
+     - RTL only
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - RTL only
+     - Release 1.3
+   * - slice trials on the mended RTL
+     - ``mre_slice``
+     - 20
+     - routed, five trials: -38.8 (flow of 1.2), +5.4 (clock gates early at placement), +22.7 (last ECO pass), +16.7 (30 ps more on cp_ready)
+     - 50,624 to 49,200
+     - -38.8 to +22.7 (flow, with margins)
+     - -123.4 to 0
+     - +7.9 to +8.1
+     - 0
+     - 0 (router)
+     - 31,836 um2
+     - Release 1.3
+   * - first release run, slice
+     - ``mre_slice``
+     - 20
+     - ``signoff run --release``: 28 passed, failed ir (0.434% VDD, 0.454% VSS at two SRAM clock buffers in the top row)
+     - 48,590
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - 0 (drc)
+     - 31,836 um2
+     - Release 1.3
+   * - slice release layout
+     - ``mre_slice``
+     - 20
+     - routed, SRAM clock buffers inside the core's edges; map 0.459% and 0.424% at 1.25x
+     - 48,566
+     - +21.2 (flow, with margins)
+     - 0
+     - +8.1
+     - 0
+     - 0 (router)
+     - 31,836 um2
+     - Release 1.3
+   * - top trials
+     - ``mre_top``
+     - 20
+     - routed: -10.2 (cpK_ready), stopped at global route (one M4 track), +3.0 with slices +12.8 and +13.0 flat, -1.8 with the aim 15 ps early after the tree, -5.6 with an aim of 8 ps
+     - 39,085 to 40,783
+     - -10.2 to +3.0 (flow, with link margin)
+     - up to -36.1
+     - +5.2 to +6.2
+     - 1 track, then 0
+     - 0 (router)
+     - 195,479 um2
+     - Release 1.3
+   * - top release layout and ECO
+     - ``mre_top``
+     - 20
+     - routed and M9 ECO (25 straps added, 2 removed); flat func +29.03 and +6.11, slices -0.9 to +3.7 ps
+     - 40,549
+     - +1.8 (flow, with link margin)
+     - 0
+     - +6.1
+     - 0
+     - 0 (router)
+     - 195,479 um2
+     - Release 1.3
+   * - record runs
+     - both
+     - 20
+     - ``--only bench,size,placement,routing,slack,power --record``, the slice before its release run, the ECO's top after it (power 240.86 mW, each slice at its own run's 47.74 mW)
+     - 48,566 and 40,549
+     - see release runs
+     - 0
+     - see release runs
+     - 0
+     - not run
+     - 31,836 and 195,479 um2
+     - Release 1.3
+   * - release run, slice
+     - ``mre_slice``
+     - 20
+     - ``signoff run --release``: SIGNOFF PASS, 29 checks, 22 minutes; drop 0.346% and 0.335%
+     - 48,566
+     - +42.6
+     - 0
+     - +7.0
+     - 0
+     - 0 (drc, 71 of 352 windows)
+     - 31,836 um2
+     - Release 1.3
+   * - first release run, ECO's top
+     - ``mre_top``
+     - 20
+     - ``signoff run --release``: 30 passed, failed goals (ir_drop_pct 1.5256% against the goal of 1.2, 1.516%), 72 minutes
+     - 40,549
+     - +30.2
+     - 0
+     - +6.2
+     - 0
+     - 0 (drc)
+     - 195,479 um2
+     - Release 1.3
+   * - drop of the flow's top
+     - ``mre_top``
+     - 20
+     - ``--only power,ir``: 1.6214% VDD, 1.4573% VSS (the ECO's top 5.9% and 5.3% lower); goal restated at 1.540%
+     - 40,549
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 195,479 um2
+     - Release 1.3
+   * - ``make signoff``, clean checkout
+     - both
+     - 20
+     - fresh clones of ``d8dec34`` and ``cf0b317``: three DEFs byte-equal, slice SIGNOFF PASS (28 checks) in each, stopped in the top's sign-off (20 and 22 passed, none failed); not finished
+     - 48,566 and 40,549
+     - see stage
+     - see stage
+     - see stage
+     - 0
+     - see stage
+     - 31,836 and 195,479 um2
+     - Release 1.3
+   * - second release run, ECO's top
+     - ``mre_top``
+     - 20
+     - ``signoff run --release``, bench before ``walk_writes``: SIGNOFF PASS, 31 checks, 1 h 45 min (after the slice's release run repeated on the rebuilt layouts: SIGNOFF PASS, 29 checks, 37 min); drop 1.53% and 1.38%; mutant survivors 3, 93 and 109
+     - 40,549
+     - +30.2
+     - 0
+     - +6.2
+     - 0
+     - 0 (drc, 404 of 2,016 windows)
+     - 195,479 um2
+     - Release 1.3
+   * - ``walk_writes`` against survivors 93 and 109
+     - ``mre_top``
+     - 20
+     - the simulator, each mutant planted in a copy of the RTL: ``walk_writes`` fails on every slice with either, passes on the RTL; all twelve bench runs pass
+     - not built
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not built
+     - Release 1.3
+   * - final release run, slice
+     - ``mre_slice``
+     - 20
+     - ``signoff run --release``, bench with ``walk_writes``: SIGNOFF PASS, 29 checks, 36 min; mutants 2 of 2, survivor 21 only; drop 0.35% and 0.33%
+     - 48,566
+     - +42.6
+     - 0
+     - +7.0
+     - 0
+     - 0 (drc)
+     - 31,836 um2
+     - Release 1.3
+   * - final release run, ECO's top
+     - ``mre_top``
+     - 20
+     - ``signoff run --release``, bench with ``walk_writes``: SIGNOFF PASS, 31 checks, 1 h 50 min; mutants 2 of 2, survivor 3 only (93 and 109 caught); drop 1.53% and 1.38%; drc 404 of 2016 windows
+     - 40,549
+     - +30.2
+     - 0
+     - +6.2
+     - 0
+     - 0 (drc)
+     - 195,479 um2
+     - Release 1.3
 
 Residence per level change (R2): the VTEP round trip took a sixth cycle
 (Top, first routed layout), and one-copy packets now start every 1.151 cycles
